@@ -1,0 +1,160 @@
+Valongo-PIM design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and kept
+only the faults they could show. Findings R1 to R12 come from that review,
+and S1 and S2 from a second review of the fixed plan. Every fix is part of
+the plan, and those seen at the ports are in Valongo-PIM interface. The
+status column turns to passed when the named test or run passes. Bench tests
+are named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 31 20 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - A RUN with clear follows a DRAIN of a 16-row tile while the
+       controller holds ``wr_ready`` low. The new tile's first sample writes
+       every accumulator address before the stalled drain reads it, so
+       undrained values are overwritten.
+     - high
+     - A RUN is taken only after the DRAIN has made its last accumulator
+       read.
+     - test=backpressure
+     - planned
+   * - R2
+     - With one registered ready for all opcodes, the first ACT after a RUN
+       is never taken if ready needs every condition, and a LOAD taken
+       during a RUN fights it for the staging if ready needs none. A LOAD
+       sent before the tile's last ACT waits forever.
+     - high
+     - One registered ready flag per opcode, selected by the opcode bits (a
+       228 ps path with the pins together). A LOAD, RUN or DRAIN offered
+       while a RUN expects samples is taken as illegal and flagged.
+     - test=illegal, placed timing of the opcode-to-ready path
+     - planned
+   * - R3
+     - Behind a reset synchronizer, an AHB write in the first ``hclk``
+       cycle after reset lands in a slave still in reset and gets OKAY.
+       ``cmd_ready`` and ``wr_valid`` keep their values for the
+       synchronizer depth after ``rst_n`` falls, and LOAD beats from before
+       a core reset reach the next LOAD.
+     - high
+     - Resets asserted asynchronously and released synchronously by the
+       system, used synchronously in their own domain. ``cmd_ready``,
+       ``wr_valid`` and the AHB capture are ANDed with their reset,
+       ``cmd_ready`` stays low until the lanes leave reset, and beats during
+       or from before a core reset are dropped.
+     - test=core_reset, test=fabric_reset, test=both_resets
+     - planned
+   * - R4
+     - Two ACTs taken three cycles apart each see four free FIFO entries,
+       since no beat has arrived yet. With ACTs carrying four segments,
+       eight beats then arrive for four entries, and ``rd`` cannot be held
+       back.
+     - medium
+     - An ACT carries one segment, and the dispatch FIFO counts credits,
+       4 - (held + owed).
+     - test=credits
+     - planned
+   * - R5
+     - The drain credit loop is 7 to 8 cycles, so a 4-entry merge FIFO
+       passes at most 4 beats in 7 cycles. Lanes c and c + 4 also hand one
+       column drain station a word each in the same cycle.
+     - medium
+     - A DRAIN operation names one half of the lanes, so each makes one beat
+       and each station takes one word. The merge FIFO has 8 entries.
+     - test=load_run_drain, test=backpressure
+     - planned
+   * - R6
+     - At 6 columns the map 4g + c puts columns 4 and 5 in the next group,
+       and a 1-row tile revisits an entry after 6 cycles. At 2 columns the
+       address 8r + g folds groups 8 to 15 onto the next row.
+     - medium
+     - COLUMNS in a shared package, G = ceil(32 / COLUMNS), address
+       r G + g, R at most min(16, 128 / G), idle padding to 8 cycles per
+       sample, and a 6-value word drained in two operations.
+     - first synthesis at the chosen COLUMNS, test=revisit
+     - planned
+   * - R7
+     - A one-cycle error pulse on ``clk`` is missed by an ``hclk``
+       synchronizer about half the time, and MACs come at twice the
+       ``hclk`` rate. A clear toggle reset on one side only acts on a
+       request nobody made.
+     - medium
+     - Counters and sticky bits on ``clk``, read and cleared through a
+       request and acknowledge snapshot, with both ends of every handshake
+       reset by either reset.
+     - test=illegal, test=ahb, test=fabric_reset
+     - planned
+   * - R8
+     - With 72 um lanes, 10 um channels and a 322 um die the keep-out spans
+       x = 87 to 127 um under lanes 1 and 5. The window east of it is
+       28.7 um against 28 um for the pin group, and it shrinks to 26 um if
+       the columns start at the west edge.
+     - medium
+     - Bus pins grouped in the east part of the band edge, other pins on
+       the far edge, and the column origin set so the keep-out plus 2 um
+       clears the pin group.
+     - placed top, floorplan check in CI
+     - planned
+   * - R9
+     - The top's flops alone come to about 10,900, so with FIFO read
+       selects, port buffers, sequencer and slave it synthesizes to about
+       20,000 cells, not 14,000.
+     - medium
+     - The top is planned at 20,000 cells and the block at 204,000.
+     - first synthesis of the top
+     - planned
+   * - R10
+     - The loop table had the next operation on an entry reading at E8. It
+       reaches the lane at E8 and reads at E9.
+     - low
+     - Table corrected.
+     - test=revisit
+     - planned
+   * - R11
+     - Setup uncertainty was given for ``clk`` only, leaving ``hclk`` and
+       the shift clocks without one.
+     - low
+     - 3% of each clock, 67 ps on ``hclk`` and 300 ps in shift.
+     - sign-off sdc check in both modes
+     - planned
+   * - R12
+     - The lane had two scan chains while the top has eight core chains
+       that each pass through one lane, so the chains could not be joined
+       one to a lane.
+     - low
+     - One chain per lane, with the top's core flops spread evenly over the
+       eight core chains.
+     - scan shift simulation through every chain
+     - planned
+   * - S1
+     - A core reset arrives while an AHB read of a ``clk`` register waits.
+       The crossing is reset under the access, which then never gets its
+       acknowledge and hangs the fabric bus, or returns data never
+       captured.
+     - high
+     - While the synchronized core reset is active on ``hclk``, every
+       waiting or new access to a ``clk`` register ends with the two-cycle
+       ERROR response, from logic outside the crossing's reset.
+     - test=core_reset
+     - planned
+   * - S2
+     - Commands built from the acceptance table, such as a DRAIN while a RUN
+       expects samples or a surplus ACT, keep ``cmd_ready`` low forever
+       because waiting can never make them legal, and the command port
+       blocks.
+     - high
+     - ``cmd_ready`` is high for any command that waiting cannot make legal,
+       a surplus ACT included. The command is taken, flagged and has no
+       effect, and its read beats are discarded in order.
+     - test=illegal
+     - planned
