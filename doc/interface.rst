@@ -297,7 +297,11 @@ Responses:
   handshake, and a write is applied the same way; the slave inserts wait
   states (``hreadyout`` low) meanwhile, typically 5 to 8 ``hclk`` cycles.
   A counter read gives the value of one ``clk`` cycle, never a mix.
-- A write to a read-only register is ignored and completes with OKAY.
+- A write to a read-only register is ignored and completes with OKAY. For
+  ID this takes no wait state; for the ``clk`` registers it takes the same
+  handshake as any other access.
+- A write that has completed with OKAY has been applied on ``clk``. A core
+  reset that follows clears it like any other core state.
 - An unlisted address, a size other than a word, or an unaligned address
   gets the two-cycle ERROR response.
 - While the core is in reset (as seen on ``hclk``), every access to a
@@ -326,7 +330,7 @@ reset              effect
                    ID still reads.
 ``hresetn`` alone  The AHB slave and the ``hclk`` end of each crossing return
                    to idle; a transfer in progress is abandoned. ``hreadyout``
-                   is high during the reset. The ``clk`` end of the crossing
+                   is high from the first ``hclk`` edge of the reset. The ``clk`` end of the crossing
                    returns to idle and no register write or clear is applied
                    unless its request was already acknowledged. The core and
                    its registers are not affected.
