@@ -1,0 +1,30 @@
+include = "signoff/pim_lane.limits.toml"
+design = "designs/pim_lane.json"
+patience = 3
+
+[files]
+synth = "build/pim_lane/1_synth.v"
+odb = "build/pim_lane/final.odb"
+gds = "build/pim_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pim_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pim_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into one chain after global placement"
