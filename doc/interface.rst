@@ -13,13 +13,16 @@ BF16 and FP32 values use the IEEE 754 layouts.
 COLUMNS is the number of MAC columns per lane, set in ``pim_pkg``. The
 derived sizes used below are:
 
-========  ==========================  =============
-symbol    value                       COLUMNS = 4
-========  ==========================  =============
-G         ceil(32 / COLUMNS)          8
-RMAX      min(16, 128 / G)            16
-P         ceil(COLUMNS / 4)           1
-========  ==========================  =============
+========  ==========================  =============  =============
+symbol    value                       COLUMNS = 4    COLUMNS = 6
+========  ==========================  =============  =============
+G         ceil(32 / COLUMNS)          8              6
+RMAX      min(16, 128 / G)            16             16
+P         ceil(COLUMNS / 4)           1              2
+========  ==========================  =============  =============
+
+The block is built with COLUMNS = 6, the setting nearest the planned lane
+size after the first synthesis (see the runs records).
 
 Top-level ports
 ---------------
@@ -98,7 +101,7 @@ RUN
    Starts a tile of R rows per lane over samples 0 to N - 1 of the staging.
    With clear set, the first sample overwrites the accumulators; without it,
    every sample accumulates onto what the accumulators hold. A RUN with
-   R greater than RMAX is illegal (never the case at COLUMNS = 4).
+   R greater than RMAX is illegal (never the case at COLUMNS = 4 or 6).
 
 ACT
    Carries one activation segment, the next sample of the running tile.
@@ -106,7 +109,7 @@ ACT
 
 DRAIN
    Reads rows 0 to R - 1 of every lane out over ``wr``, in 2 x R x G x P
-   beats (16R at COLUMNS = 4), with R taken from the most recent accepted
+   beats (16R at COLUMNS = 4, 24R at COLUMNS = 6), with R taken from the most recent accepted
    RUN (16 after reset). Draining does not change the accumulators, so a
    tile may be drained twice. Accumulator contents are undefined after power
    up until a clearing RUN has written them.
@@ -278,7 +281,6 @@ address  name           access  content
 0x00C    COUNTER_CLEAR  WO      write 1 to ``[0]`` clears MAC_OPS, ``[1]``
                                 STALL_CYCLES, ``[2]`` TILES; reads 0
 0x010    MAC_OPS        RO      cycles in which a MAC operation was issued
-                                (each is 8 x COLUMNS MACs)
 0x014    STALL_CYCLES   RO      cycles inside a tile's MAC phase with no MAC
                                 operation issued
 0x018    TILES          RO      RUNs that have issued their last MAC
@@ -286,8 +288,10 @@ address  name           access  content
 
 Unlisted bits read 0. The counters are 32 bits wide and wrap. A tile's MAC
 phase runs from the cycle of its first MAC operation to the cycle of its
-last, so over whole tiles ``32 x MAC_OPS / (MAC_OPS + STALL_CYCLES)`` at
-COLUMNS = 4 is the block's MAC rate in MACs per cycle.
+last. A row of a sample takes G MAC operations and makes 8 x 32 useful MACs
+(slots at or above 32 are not MACs), so over whole tiles
+``(256 / G) x MAC_OPS / (MAC_OPS + STALL_CYCLES)`` is the block's MAC rate in
+MACs per cycle (32 at the peak with COLUMNS = 4, 42.7 with COLUMNS = 6).
 
 Responses:
 

@@ -2,7 +2,7 @@
 package pim_pkg;
 
   // SIZING
-  localparam int COLUMNS = 4;                       // MAC columns per lane: 2, 4 or 6
+  localparam int COLUMNS = 6;                       // MAC columns per lane: 2, 4 or 6
   localparam int LANES = 8;
   localparam int SEGMENT = 32;                      // BF16 elements per activation segment
   localparam int GROUPS = (SEGMENT + COLUMNS - 1) / COLUMNS;
