@@ -264,7 +264,8 @@ module pim_lane
       part_e1 <= part_e0;
     end
 
-    assign drain_next = drain_values[4 * part_e1 +: 4];
+    // PARTS is at most 2. A plain select, because an indexed part select of this packed array stops Icarus.
+    assign drain_next = part_e1 ? drain_values[7:4] : drain_values[3:0];
   end else begin : g_drain_single
     assign drain_next = drain_values;
   end

@@ -1,0 +1,634 @@
+#!/usr/bin/env python3
+import os
+import random
+import struct
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import pim_model  # noqa: E402
+
+# STEP KINDS (must match tb/valongo_pim_tb.sv)
+STEP_END = 0x00
+STEP_CONFIG = 0x01
+STEP_CMD = 0x02
+STEP_STRAY = 0x03
+STEP_SYNC = 0x04
+STEP_CHECK = 0x05
+STEP_WRITE = 0x06
+STEP_ARM = 0x07
+STEP_WAIT_RESET = 0x08
+STEP_MARK = 0x09
+
+# CMD flags
+CMD_ILLEGAL = 0x01
+CMD_UNCHECKED = 0x02
+
+# CHECK flags
+CHECK_STICKY = 0x01
+CHECK_COUNTERS = 0x02
+CHECK_FIGURE = 0x04
+CHECK_STATUS = 0x08
+
+# ARM flags
+RESET_CORE = 0x01
+RESET_FABRIC = 0x02
+RESET_BEAT = 0x04
+PROBE_WAITING = 0x08
+PROBE_DURING = 0x10
+PROBE_AFTER = 0x20
+
+# MARK numbers
+MARK_AHB_CHECKS = 1
+MARK_FABRIC_SWEEP_START = 2
+MARK_FABRIC_SWEEP_WAIT = 3
+MARK_SNAPSHOT_START = 4
+MARK_SNAPSHOT_WAIT = 5
+
+REG_CONTROL = 0x004
+REG_STATUS = 0x008
+REG_COUNTER_CLEAR = 0x00C
+
+NONE16 = 0xFFFF
+
+
+def bf16(rng, special=0.0):
+    """A BF16 value of moderate range, with an occasional special value."""
+    sign = rng.getrandbits(1) << 15
+    if rng.random() < special:
+        pick = rng.randrange(6)
+        if pick == 0:
+            return sign
+        if pick == 1:
+            return sign | rng.randrange(1, 0x80)           # subnormal
+        if pick == 2:
+            return sign | 0x7F80                           # infinity
+        if pick == 3:
+            return sign | 0x7F80 | rng.randrange(1, 0x80)  # NaN
+        if pick == 4:
+            return sign | (rng.randrange(0xF0, 0xFF) << 7) | rng.getrandbits(7)
+        return sign | (rng.randrange(0x01, 0x10) << 7) | rng.getrandbits(7)
+    return sign | (rng.randrange(112, 143) << 7) | rng.getrandbits(7)
+
+
+def pack(values, width):
+    data = 0
+    for index, value in enumerate(values):
+        data |= value << (width * index)
+    return data
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.seed = seed
+        self.model = pim_model.Block()
+        self.steps = []
+        self.beats = []
+        self.writes = []
+        self.special = 0.0
+        self.last_act_beat = -1
+        self.unchecked = 0
+        self.step(STEP_CONFIG, params=self.model.columns)
+
+    def step(self, kind, flags=0, first=0, second=0, third=0, params=0):
+        self.steps.append([kind, flags, first, second, third, params])
+        return len(self.steps) - 1
+
+    def random_beat(self):
+        return pack([bf16(self.rng, self.special) for _ in range(32)], 16)
+
+    # COMMANDS
+
+    def command(self, word, payload=None, wait_for_beats=False):
+        """Offer one command and give the model its read beats."""
+        wait_index = 0
+        if wait_for_beats and self.model.run_samples and not self.model.expects_samples:
+            wait_index = self.last_act_beat + 1
+        legal, owed, drained = self.model.command(word)
+        flags = 0 if legal else CMD_ILLEGAL
+        if drained is None:
+            flags |= CMD_UNCHECKED
+            drained = [0] * (2 * self.model.drain_rows * self.model.groups * self.model.parts)
+        for index in range(owed):
+            data = payload[index] if payload is not None else self.random_beat()
+            use = self.model.beat(data)
+            if use == "act":
+                self.last_act_beat = len(self.beats)
+            self.beats.append(data)
+        if flags & CMD_UNCHECKED:
+            self.unchecked += len(drained)
+        self.writes.extend(drained)
+        self.step(STEP_CMD, flags, owed, len(drained), wait_index, word)
+        return legal
+
+    def load(self, first=0, beats=256, wait=False):
+        word = pim_model.OP_LOAD | ((beats - 1) << 8) | (first << 16)
+        return self.command(word, [self.random_beat() for _ in range(beats)], wait_for_beats=wait)
+
+    def run(self, rows, samples, clear=1, wait=False):
+        word = pim_model.OP_RUN | ((rows - 1) << 8) | ((samples - 1) << 16) | (clear << 24)
+        return self.command(word, wait_for_beats=wait)
+
+    def act(self):
+        return self.command(pim_model.OP_ACT, [self.random_beat()])
+
+    def drain(self, wait=False):
+        return self.command(pim_model.OP_DRAIN, wait_for_beats=wait)
+
+    def tile(self, rows, samples, clear=1, drain=True):
+        self.run(rows, samples, clear)
+        for _ in range(samples):
+            self.act()
+        if drain:
+            self.drain()
+
+    def undefined(self, opcode):
+        return self.command(opcode | (self.rng.getrandbits(28) << 4))
+
+    def stray(self):
+        data = self.random_beat()
+        if self.model.beat(data) != "unexpected":
+            raise ValueError("stray beat with beats owed")
+        self.beats.append(data)
+        self.step(STEP_STRAY)
+
+    # REGISTERS AND QUIESCENT POINTS
+
+    def sync(self):
+        self.model.sync()
+        self.step(STEP_SYNC)
+
+    def check(self, figure=False):
+        flags = CHECK_STICKY | CHECK_COUNTERS | (CHECK_FIGURE if figure else 0)
+        params = (self.model.mac_ops << 32) | (self.model.tiles << 16) | self.model.status_sticky()
+        if self.model.tiles > 0xFFFF:
+            raise ValueError("TILES beyond the step field")
+        self.step(STEP_CHECK, flags, params=params)
+
+    def check_status(self, value, mask):
+        """STATUS under a mask, for states that hold while the bench offers nothing."""
+        value |= self.model.status_sticky()
+        mask |= 0x3
+        self.step(STEP_CHECK, CHECK_STATUS, params=(value << 32) | mask)
+
+    def write(self, address, value):
+        if address == REG_STATUS:
+            self.model.write_status(value)
+        elif address == REG_COUNTER_CLEAR:
+            self.model.clear_counters(value)
+        elif address == REG_CONTROL:
+            self.model.write_control(value)
+        self.step(STEP_WRITE, params=(value << 32) | address)
+
+    def mark(self, number):
+        self.step(STEP_MARK, params=number)
+
+    # RESETS
+
+    def arm(self, flags, beats_at=None, writes_at=None, delay=0, spread=0):
+        """Arm a reset; it fires once the condition holds and the delay has passed."""
+        beat_condition = NONE16 if beats_at is None else beats_at
+        write_condition = NONE16 if writes_at is None else writes_at
+        params = (beat_condition << 48) | (write_condition << 32) | (delay << 16) | spread
+        self.armed = self.step(STEP_ARM, flags, params=params)
+        self.armed_flags = flags
+
+    def wait_reset(self):
+        """End of the section that the armed reset cuts; the model loses what was in flight."""
+        if self.armed_flags & RESET_BEAT:
+            self.beats.append(self.random_beat())
+        if self.armed_flags & RESET_CORE:
+            self.model.core_reset()
+        self.step(STEP_WAIT_RESET)
+        record = self.steps[self.armed]
+        record[2] = len(self.beats)
+        record[3] = len(self.writes)
+        record[4] = len(self.steps)
+
+    # OUTPUT
+
+    def write_files(self, directory):
+        self.step(STEP_END)
+        for limit, name in ((8192, "beats"), (16384, "writes"), (1024, "steps")):   # array sizes of the bench
+            if len(getattr(self, name)) >= limit:
+                raise ValueError("%s: too many %s" % (self.name, name))
+        header = "// generated by tests/cases/gen_cases.py from model/pim_model.py (case %s, seed %d); do not edit\n"
+        lines = []
+        for kind, flags, first, second, third, params in self.steps:
+            word = (kind << 120) | (flags << 112) | (first << 96) | (second << 80) | (third << 64) | params
+            lines.append("%032x" % word)
+        self._write(directory, "steps", header, lines)
+        self._write(directory, "beats", header, ["%0128x" % beat for beat in self.beats])
+        self._write(directory, "writes", header, ["%0128x" % beat for beat in self.writes])
+
+    def _write(self, directory, kind, header, lines):
+        path = os.path.join(directory, "%s.%s.hex" % (self.name, kind))
+        with open(path, "w") as handle:
+            handle.write(header % (self.name, self.seed))
+            for line in lines:
+                handle.write(line + "\n")
+
+
+# CORNER VALUES
+
+def _exponent(value):
+    return (value >> 23) & 0xFF
+
+
+def _cancellation(total, product):
+    """Leading bits cancelled by total + product, -1 for a carry out, None if not a finite cancellation."""
+    result = pim_model.fp32_add(total, product)
+    if _exponent(total) in (0, 255) or _exponent(product) in (0, 255) or _exponent(result) in (0, 255):
+        return None
+    return max(_exponent(total), _exponent(product)) - _exponent(result)
+
+
+def _outcome(total, product):
+    """Cancellation depth of total + product, or 'bottom' for an exact sum in [2^-127, 2^-126)."""
+    if _exponent(total) in (0, 255) or _exponent(product) in (0, 255):
+        return None
+    exact = abs(struct.unpack("<f", struct.pack("<I", total))[0] + struct.unpack("<f", struct.pack("<I", product))[0])
+    if 2.0 ** -127 <= exact < 2.0 ** -126:
+        return "bottom"
+    return _cancellation(total, product)
+
+
+def _bf16_quotient(total, gradient):
+    """The BF16 value nearest to -total / gradient, or None."""
+    if _exponent(total) in (0, 255) or (gradient >> 7) & 0xFF in (0, 255):
+        return None
+    value = -struct.unpack("<f", struct.pack("<I", total))[0] / struct.unpack("<f", struct.pack("<I", gradient << 16))[0]
+    try:
+        bits = struct.unpack("<I", struct.pack("<f", value))[0]
+    except OverflowError:
+        return None
+    return (bits + 0x8000) >> 16 & 0xFFFF
+
+
+def corner_tile(case, rows=4, samples=6):
+    """One tile whose sums cancel to every depth, flush at the bottom of the range, and use tiny operands.
+
+    Every lane gets the same gradients, so every column instance sees every value.
+    """
+    rng = case.rng
+    gradient = [[0x3F80 | rng.getrandbits(7) for _ in range(rows)] for _ in range(samples)]
+    gradient[0][1] = 0x0400                      # biased exponent 8
+    gradient[1][2] = 0x0080 | rng.getrandbits(7)  # smallest normal range
+    gradient[2][3] = 0x0040                      # subnormal, read as zero
+    words = {}
+    for sample in range(samples):
+        for row in range(rows):
+            address = 16 * sample + row
+            words[address // 4] = words.get(address // 4, 0) | (gradient[sample][row] << (16 * (address % 4)))
+    for word, value in sorted(words.items()):
+        lane_word = value & 0xFFFFFFFFFFFFFFFF
+        case.command(pim_model.OP_LOAD | (word << 16), [pack([lane_word] * 8, 64)])
+
+    seen = set()
+    totals = [[0] * 32 for _ in range(rows)]
+    activations = []
+    for sample in range(samples):
+        segment = []
+        for k in range(32):
+            column = k % case.model.columns
+            if sample == 0:
+                group = k // case.model.columns
+                pick = [0x3F80, 0x0100, 0x80A0, 0x0400, 0xC000, 0x4B00][group % 6] ^ (rng.getrandbits(7) if group >= 6 else 0)
+                segment.append(pick)
+                continue
+            best = None
+            candidates = []
+            for row in range(rows):
+                quotient = _bf16_quotient(totals[row][k], gradient[sample][row])
+                candidates += [quotient + step for step in range(-40, 41)] if quotient is not None else []
+            for _ in range(200):
+                sign = 0x8000 ^ (totals[0][k] >> 16 & 0x8000)
+                guess = (totals[0][k] >> 16) & 0x7FFF
+                candidates.append(sign | max(0x0080, min(0x7F00, guess + rng.randrange(-300, 301))))
+            for candidate in candidates:
+                depths = {(column, row, _outcome(totals[row][k], pim_model.bf16_mul(gradient[sample][row], candidate))) for row in range(rows)}
+                gain = len(depths - seen)
+                if best is None or gain > best[0]:
+                    best = (gain, candidate, depths)
+            segment.append(best[1])
+            seen |= best[2]
+        for row in range(rows):
+            for k in range(32):
+                product = pim_model.bf16_mul(gradient[sample][row], segment[k])
+                totals[row][k] = product if sample == 0 else pim_model.fp32_add(totals[row][k], product)
+        activations.append(pack(segment, 16))
+
+    case.run(rows, samples)
+    for data in activations:
+        case.command(pim_model.OP_ACT, [data])
+    case.drain()
+    return sorted({str(depth) for _, _, depth in seen if depth is not None})
+
+
+# CASES
+
+def case_load_run_drain(case):
+    case.load()
+    case.sync()
+    case.tile(16, 8)
+    case.sync()
+    case.check()
+    order = list(range(16))
+    case.rng.shuffle(order)
+    for piece in order:
+        case.load(first=16 * piece, beats=16)
+    case.tile(16, 64)
+    case.sync()
+    case.check()
+    case.load(first=250, beats=16)
+    case.sync()
+    case.tile(16, 4, clear=0)
+    case.drain()
+    case.sync()
+    case.check()
+
+
+def case_revisit(case):
+    case.load()
+    case.sync()
+    case.tile(1, 64)
+    case.tile(1, 64, clear=0)
+    case.sync()
+    case.tile(2, 32)
+    case.tile(3, 20)
+    case.tile(3, 12, clear=0)
+    case.sync()
+    case.check()
+
+
+def case_row_gaps(case):
+    case.load()
+    case.sync()
+    case.tile(4, 32)
+    case.load(first=16, beats=64)
+    case.tile(16, 6)
+    case.tile(16, 3, clear=0)
+    case.sync()
+    case.check()
+
+
+def case_backpressure(case):
+    case.load(beats=128)
+    case.tile(16, 4)
+    case.tile(8, 5)
+    case.drain()
+    case.load(first=128, beats=128)
+    case.tile(16, 3, clear=0)
+    case.drain()
+    case.sync()
+    case.check()
+
+
+def case_illegal(case):
+    for opcode in (0x0, 0x5, 0xF):
+        case.undefined(opcode)
+    case.act()
+    case.sync()
+    case.check()
+    case.write(REG_STATUS, 0x1)
+    case.check()
+
+    case.load(beats=64)
+    case.run(4, 3)
+    case.check_status(0x430, 0x770)
+    case.load(beats=3)
+    case.run(2, 2)
+    case.drain()
+    case.undefined(0x7)
+    case.act()
+    case.undefined(0xA)
+    case.load(first=9, beats=1)
+    case.act()
+    case.act()
+    case.act()
+    case.load(first=64, beats=8, wait=True)
+    case.drain()
+    case.act()
+    case.undefined(0xC)
+    case.stray()
+    case.sync()
+    case.check()
+    case.write(REG_STATUS, 0x2)
+    case.check()
+    case.write(REG_STATUS, 0x1)
+    case.check()
+
+    case.run(16, 2)
+    case.check_status(0x430, 0x770)
+    case.act()
+    case.run(16, 2)
+    case.act()
+    case.run(8, 1, wait=True)
+    case.drain()
+    case.act()
+    case.run(8, 2)
+    case.drain()
+    case.load(beats=2)
+    case.act()
+    case.act()
+    case.drain(wait=True)
+    case.act()
+    case.load(first=32, beats=4)
+    case.run(8, 1, clear=0)
+    case.act()
+    case.drain(wait=True)
+    case.sync()
+    case.check()
+    case.stray()
+    case.sync()
+    case.check()
+    case.write(REG_STATUS, 0x3)
+    case.check()
+
+
+def case_credits(case):
+    case.load()
+    case.sync()
+    case.tile(1, 64)
+    case.tile(2, 40)
+    case.sync()
+    case.check()
+
+
+def case_ahb(case):
+    case.load(beats=64)
+    case.tile(4, 16)
+    case.sync()
+    case.check()
+    case.mark(MARK_AHB_CHECKS)
+    case.write(REG_CONTROL, 0)
+    case.tile(4, 8, clear=0)
+    case.sync()
+    case.check()
+    case.write(REG_CONTROL, 1)
+    case.tile(2, 8)
+    case.sync()
+    case.check()
+    case.write(REG_COUNTER_CLEAR, 0x1)
+    case.check()
+    case.tile(4, 4)
+    case.sync()
+    case.write(REG_COUNTER_CLEAR, 0x4)
+    case.check()
+    case.tile(4, 4)
+    case.sync()
+    case.write(REG_COUNTER_CLEAR, 0x7)
+    case.check()
+    case.mark(MARK_SNAPSHOT_START)
+    case.tile(16, 6)
+    case.mark(MARK_SNAPSHOT_WAIT)
+    case.sync()
+    case.check()
+
+
+def case_core_reset(case):
+    case.load()
+    case.sync()
+    case.tile(16, 4)
+    case.sync()
+    case.check()
+
+    case.arm(RESET_CORE | PROBE_AFTER, writes_at=len(case.writes) + 100, delay=3)
+    case.drain()
+    case.wait_reset()
+    case.drain()
+    case.sync()
+    case.check()
+
+    case.arm(RESET_CORE | RESET_BEAT | PROBE_WAITING, beats_at=len(case.beats) + 40, delay=2)
+    case.load(beats=64)
+    case.wait_reset()
+    case.load(beats=64)
+    case.sync()
+    case.check()
+
+    case.arm(RESET_CORE | PROBE_DURING, beats_at=len(case.beats) + 2, delay=60)
+    case.tile(8, 4, drain=False)
+    case.wait_reset()
+    case.tile(8, 4)
+    case.sync()
+    case.check()
+    case.stray()
+    case.sync()
+    case.check()
+    case.write(REG_STATUS, 0x2)
+    case.check()
+
+
+def case_fabric_reset(case):
+    case.load()
+    case.sync()
+    case.tile(16, 2)
+    case.sync()
+    case.mark(MARK_FABRIC_SWEEP_START)
+    case.tile(16, 16, clear=0)
+    case.tile(16, 16)
+    case.mark(MARK_FABRIC_SWEEP_WAIT)
+    case.sync()
+    case.check()
+
+
+def random_traffic(case, commands):
+    for _ in range(commands):
+        pick = case.rng.random()
+        model = case.model
+        if model.expects_samples and pick < 0.75:
+            case.act()
+        elif pick < 0.15:
+            case.load(first=case.rng.randrange(256), beats=case.rng.randrange(1, 65))
+        elif pick < 0.45:
+            case.run(case.rng.randrange(1, 17), case.rng.randrange(1, 7), clear=case.rng.getrandbits(1))
+        elif pick < 0.65:
+            case.drain()
+        elif pick < 0.72:
+            case.undefined(case.rng.choice((0x0, 0x5, 0x6, 0x8, 0xB, 0xD, 0xE, 0xF)))
+        else:
+            case.act()
+
+
+def finish_samples(case):
+    while case.model.expects_samples:
+        case.act()
+
+
+def case_both_resets(case):
+    for section in range(2):
+        case.arm(RESET_CORE | RESET_FABRIC | RESET_BEAT, delay=40, spread=900)
+        case.load(beats=32)
+        random_traffic(case, 30)
+        finish_samples(case)
+        case.wait_reset()
+        case.load()
+        case.tile(16, 3)
+        case.sync()
+        case.check()
+
+
+def case_workload(case):
+    case.load()
+    case.sync()
+    case.write(REG_COUNTER_CLEAR, 0x7)
+    for _ in range(3):
+        case.tile(16, 24)
+    case.sync()
+    case.check(figure=True)
+
+
+def case_random(case):
+    case.special = 0.02
+    case.corner_depths = corner_tile(case)
+    case.sync()
+    case.load()
+    case.tile(16, 2)
+    for _ in range(6):
+        random_traffic(case, 25)
+        finish_samples(case)
+        if case.rng.random() < 0.3:
+            case.stray()
+        case.sync()
+        case.check()
+        if case.rng.random() < 0.5:
+            case.write(REG_STATUS, case.rng.randrange(4))
+            case.check()
+
+
+CASES = [
+    ("load_run_drain", case_load_run_drain),
+    ("revisit", case_revisit),
+    ("row_gaps", case_row_gaps),
+    ("backpressure", case_backpressure),
+    ("illegal", case_illegal),
+    ("credits", case_credits),
+    ("ahb", case_ahb),
+    ("core_reset", case_core_reset),
+    ("fabric_reset", case_fabric_reset),
+    ("both_resets", case_both_resets),
+    ("workload", case_workload),
+    ("random", case_random),
+]
+
+
+def main():
+    checked = pim_model.self_test()
+    print("arithmetic: %d hand-worked cases pass" % checked)
+    for index, (name, build) in enumerate(CASES):
+        seed = 7 if name == "random" else 1000 + index
+        case = Case(name, seed)
+        build(case)
+        case.write_files(HERE)
+        if hasattr(case, "corner_depths"):
+            print("%-16s cancellation depths %s" % (name, case.corner_depths))
+        print("%-16s %5d steps %6d read beats %6d write beats (%d unchecked)" % (name, len(case.steps), len(case.beats), len(case.writes), case.unchecked))
+
+
+if __name__ == "__main__":
+    main()
