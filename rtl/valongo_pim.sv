@@ -249,34 +249,177 @@ module valongo_pim (
   end
 
   // LANES
-  // Lane k sits in column k mod 4, above the band for k < 4 and below it otherwise.
+  // Lane k sits in column k mod 4, above the band for k < 4 and mirrored below it otherwise.
   logic         drain_valid [LANES];
   logic [127:0] drain_data [LANES];
 
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
-    localparam int C = k % STATIONS;
+  pim_lane u_lane0 (
+    .clk(clk),
+    .rst_n(lane_rst_n[0]),
+    .lane_id(3'd0),
+    .scan_en(scan_en),
+    .scan_in(scan_in[0]),
+    .scan_out(scan_out[0]),
+    .bcast_valid(column_valid[0]),
+    .bcast_kind(column_kind[0]),
+    .bcast_data(column_data[0]),
+    .op_code(column_code[0]),
+    .op_row(column_row[0]),
+    .op_group(column_group[0]),
+    .op_sample(column_sample[0]),
+    .op_first(column_first[0]),
+    .op_half(column_half[0]),
+    .op_part(column_part[0]),
+    .drain_valid(drain_valid[0]),
+    .drain_data(drain_data[0])
+  );
 
-    pim_lane u_lane (
-      .clk(clk),
-      .rst_n(lane_rst_n[C]),
-      .lane_id(3'(k)),
-      .scan_en(scan_en),
-      .scan_in(scan_in[k]),
-      .scan_out(scan_out[k]),
-      .bcast_valid(column_valid[C]),
-      .bcast_kind(column_kind[C]),
-      .bcast_data(column_data[C]),
-      .op_code(column_code[C]),
-      .op_row(column_row[C]),
-      .op_group(column_group[C]),
-      .op_sample(column_sample[C]),
-      .op_first(column_first[C]),
-      .op_half(column_half[C]),
-      .op_part(column_part[C]),
-      .drain_valid(drain_valid[k]),
-      .drain_data(drain_data[k])
-    );
-  end
+  pim_lane u_lane1 (
+    .clk(clk),
+    .rst_n(lane_rst_n[1]),
+    .lane_id(3'd1),
+    .scan_en(scan_en),
+    .scan_in(scan_in[1]),
+    .scan_out(scan_out[1]),
+    .bcast_valid(column_valid[1]),
+    .bcast_kind(column_kind[1]),
+    .bcast_data(column_data[1]),
+    .op_code(column_code[1]),
+    .op_row(column_row[1]),
+    .op_group(column_group[1]),
+    .op_sample(column_sample[1]),
+    .op_first(column_first[1]),
+    .op_half(column_half[1]),
+    .op_part(column_part[1]),
+    .drain_valid(drain_valid[1]),
+    .drain_data(drain_data[1])
+  );
+
+  pim_lane u_lane2 (
+    .clk(clk),
+    .rst_n(lane_rst_n[2]),
+    .lane_id(3'd2),
+    .scan_en(scan_en),
+    .scan_in(scan_in[2]),
+    .scan_out(scan_out[2]),
+    .bcast_valid(column_valid[2]),
+    .bcast_kind(column_kind[2]),
+    .bcast_data(column_data[2]),
+    .op_code(column_code[2]),
+    .op_row(column_row[2]),
+    .op_group(column_group[2]),
+    .op_sample(column_sample[2]),
+    .op_first(column_first[2]),
+    .op_half(column_half[2]),
+    .op_part(column_part[2]),
+    .drain_valid(drain_valid[2]),
+    .drain_data(drain_data[2])
+  );
+
+  pim_lane u_lane3 (
+    .clk(clk),
+    .rst_n(lane_rst_n[3]),
+    .lane_id(3'd3),
+    .scan_en(scan_en),
+    .scan_in(scan_in[3]),
+    .scan_out(scan_out[3]),
+    .bcast_valid(column_valid[3]),
+    .bcast_kind(column_kind[3]),
+    .bcast_data(column_data[3]),
+    .op_code(column_code[3]),
+    .op_row(column_row[3]),
+    .op_group(column_group[3]),
+    .op_sample(column_sample[3]),
+    .op_first(column_first[3]),
+    .op_half(column_half[3]),
+    .op_part(column_part[3]),
+    .drain_valid(drain_valid[3]),
+    .drain_data(drain_data[3])
+  );
+
+  pim_lane u_lane4 (
+    .clk(clk),
+    .rst_n(lane_rst_n[0]),
+    .lane_id(3'd4),
+    .scan_en(scan_en),
+    .scan_in(scan_in[4]),
+    .scan_out(scan_out[4]),
+    .bcast_valid(column_valid[0]),
+    .bcast_kind(column_kind[0]),
+    .bcast_data(column_data[0]),
+    .op_code(column_code[0]),
+    .op_row(column_row[0]),
+    .op_group(column_group[0]),
+    .op_sample(column_sample[0]),
+    .op_first(column_first[0]),
+    .op_half(column_half[0]),
+    .op_part(column_part[0]),
+    .drain_valid(drain_valid[4]),
+    .drain_data(drain_data[4])
+  );
+
+  pim_lane u_lane5 (
+    .clk(clk),
+    .rst_n(lane_rst_n[1]),
+    .lane_id(3'd5),
+    .scan_en(scan_en),
+    .scan_in(scan_in[5]),
+    .scan_out(scan_out[5]),
+    .bcast_valid(column_valid[1]),
+    .bcast_kind(column_kind[1]),
+    .bcast_data(column_data[1]),
+    .op_code(column_code[1]),
+    .op_row(column_row[1]),
+    .op_group(column_group[1]),
+    .op_sample(column_sample[1]),
+    .op_first(column_first[1]),
+    .op_half(column_half[1]),
+    .op_part(column_part[1]),
+    .drain_valid(drain_valid[5]),
+    .drain_data(drain_data[5])
+  );
+
+  pim_lane u_lane6 (
+    .clk(clk),
+    .rst_n(lane_rst_n[2]),
+    .lane_id(3'd6),
+    .scan_en(scan_en),
+    .scan_in(scan_in[6]),
+    .scan_out(scan_out[6]),
+    .bcast_valid(column_valid[2]),
+    .bcast_kind(column_kind[2]),
+    .bcast_data(column_data[2]),
+    .op_code(column_code[2]),
+    .op_row(column_row[2]),
+    .op_group(column_group[2]),
+    .op_sample(column_sample[2]),
+    .op_first(column_first[2]),
+    .op_half(column_half[2]),
+    .op_part(column_part[2]),
+    .drain_valid(drain_valid[6]),
+    .drain_data(drain_data[6])
+  );
+
+  pim_lane u_lane7 (
+    .clk(clk),
+    .rst_n(lane_rst_n[3]),
+    .lane_id(3'd7),
+    .scan_en(scan_en),
+    .scan_in(scan_in[7]),
+    .scan_out(scan_out[7]),
+    .bcast_valid(column_valid[3]),
+    .bcast_kind(column_kind[3]),
+    .bcast_data(column_data[3]),
+    .op_code(column_code[3]),
+    .op_row(column_row[3]),
+    .op_group(column_group[3]),
+    .op_sample(column_sample[3]),
+    .op_first(column_first[3]),
+    .op_half(column_half[3]),
+    .op_part(column_part[3]),
+    .drain_valid(drain_valid[7]),
+    .drain_data(drain_data[7])
+  );
 
   assign scan_out[8] = 1'b0;
 

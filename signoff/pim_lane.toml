@@ -28,3 +28,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into one chain after global placement"
+
+# PORT BUDGETS
+# First cut of the lane's budgets, to be set again once from flat timing.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $project_root/flow/scripts/scan_stitch.tcl
+
+read_lane $build_dir/2_4_scan.odb
+set_placement_rc
+set_dont_use $dont_use_cells
+
+# TIES
+repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
+
+# GLOBAL PLACEMENT
+global_placement -skip_io -density $place_density
+place_lane_pins
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAIN
+stitch_scan_chains [list [dict create in scan_in out scan_out enable scan_en flops {}]]
+
+# Placement buffers and ties join the supply nets
+global_connect
+
+# FLOW CHECKS
+source $project_root/flow/pim_lane/check_flow.tcl
+
+save_stage 3_1_global_place
