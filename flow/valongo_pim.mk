@@ -1,0 +1,74 @@
+VALONGO_PIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+VALONGO_PIM_FLOW := $(VALONGO_PIM_ROOT)/flow/valongo_pim
+VALONGO_PIM_BUILD ?= $(VALONGO_PIM_ROOT)/build/valongo_pim
+VALONGO_PIM_LANE_VIEWS ?= $(VALONGO_PIM_ROOT)/build/pim_lane/views
+VALONGO_PIM_CORES ?= 6
+
+# The lane is read as a macro, so its RTL stays out of the top's synthesis.
+VALONGO_PIM_RTL ?= $(addprefix $(VALONGO_PIM_ROOT)/rtl/, pim_pkg.sv valongo_pim.sv pim_channel_if.sv \
+  pim_beat_queue.sv pim_dispatch_fifo.sv pim_sequencer.sv pim_bcast_station.sv pim_reset_pipe.sv \
+  pim_drain_station.sv pim_merge_fifo.sv pim_wr_skid.sv pim_regs.sv pim_ahb_slave.sv pim_status.sv \
+  pim_sync.sv pim_clock_gate.sv)
+VALONGO_PIM_LANE_FILES = $(VALONGO_PIM_LANE_VIEWS)/pim_lane.lef $(VALONGO_PIM_LANE_VIEWS)/pim_lane_slow.lib
+VALONGO_PIM_COMMON = $(VALONGO_PIM_FLOW)/session.tcl $(VALONGO_PIM_ROOT)/flow/constraints/valongo_pim.sdc $(VALONGO_PIM_LANE_FILES)
+VALONGO_PIM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+VALONGO_PIM_OPENROAD = cd $(VALONGO_PIM_ROOT) && BUILD_DIR=$(VALONGO_PIM_BUILD) LANE_VIEWS=$(VALONGO_PIM_LANE_VIEWS) openroad -no_init -exit
+
+.PHONY: valongo_pim-synth valongo_pim-place valongo_pim-check valongo_pim-image valongo_pim-clean valongo_pim-force
+
+valongo_pim-synth: $(VALONGO_PIM_BUILD)/1_synth.v
+valongo_pim-place: $(VALONGO_PIM_BUILD)/3_4_detail_place.odb
+
+# A stage reruns when the content of its inputs changes. Each stamp holds their hash and is only rewritten
+# when that hash differs, so a rebuilt but identical input costs nothing downstream.
+define valongo_pim_stamp
+	@mkdir -p $(dir $@)
+	@sha1sum $(filter-out valongo_pim-force,$^) | sed 's|$(VALONGO_PIM_ROOT)/||' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+# The platform sets DONT_USE_CELLS itself, so the list is given on make's command line to override it.
+$(VALONGO_PIM_BUILD)/1_synth.stamp: $(VALONGO_PIM_RTL) $(VALONGO_PIM_FLOW)/config.mk $(VALONGO_PIM_ROOT)/flow/constraints/valongo_pim.sdc $(VALONGO_PIM_LANE_FILES) valongo_pim-force
+	$(valongo_pim_stamp)
+
+$(VALONGO_PIM_BUILD)/1_synth.v: $(VALONGO_PIM_BUILD)/1_synth.stamp
+	mkdir -p $(VALONGO_PIM_BUILD)/logs $(VALONGO_PIM_BUILD)/reports
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(VALONGO_PIM_FLOW)/config.mk WORK_HOME=$(VALONGO_PIM_BUILD)/orfs \
+	  NUM_CORES=$(VALONGO_PIM_CORES) LANE_VIEWS=$(VALONGO_PIM_LANE_VIEWS) TOP_RTL="$(VALONGO_PIM_RTL)" \
+	  DONT_USE_CELLS="$(VALONGO_PIM_DONT_USE)" clean_synth synth > $(VALONGO_PIM_BUILD)/logs/1_synth.log 2>&1
+	cp $(VALONGO_PIM_BUILD)/orfs/results/asap7/valongo_pim/base/1_2_yosys.v $@
+	cp $(VALONGO_PIM_BUILD)/orfs/reports/asap7/valongo_pim/base/synth_stat.txt $(VALONGO_PIM_BUILD)/reports/synth_stat.txt
+
+# OPENROAD STAGES
+# $(1) stage, $(2) its script, $(3) the previous stage's result
+define valongo_pim_stage
+$(VALONGO_PIM_BUILD)/$(1).stamp: $(3) $(VALONGO_PIM_FLOW)/$(2).tcl $(VALONGO_PIM_COMMON) valongo_pim-force
+	$$(valongo_pim_stamp)
+
+$(VALONGO_PIM_BUILD)/$(1).odb: $(VALONGO_PIM_BUILD)/$(1).stamp
+	mkdir -p $(VALONGO_PIM_BUILD)/logs
+	$(VALONGO_PIM_OPENROAD) $(VALONGO_PIM_FLOW)/$(2).tcl > $(VALONGO_PIM_BUILD)/logs/$(1).log 2>&1 \
+	  || (tail -20 $(VALONGO_PIM_BUILD)/logs/$(1).log; false)
+endef
+
+$(eval $(call valongo_pim_stage,2_1_floorplan,floorplan,$(VALONGO_PIM_BUILD)/1_synth.v))
+$(eval $(call valongo_pim_stage,2_2_pins,pins,$(VALONGO_PIM_BUILD)/2_1_floorplan.odb))
+$(eval $(call valongo_pim_stage,2_3_pdn,pdn,$(VALONGO_PIM_BUILD)/2_2_pins.odb))
+$(eval $(call valongo_pim_stage,2_4_scan_swap,scan_swap,$(VALONGO_PIM_BUILD)/2_3_pdn.odb))
+$(eval $(call valongo_pim_stage,3_1_global_place,global_place,$(VALONGO_PIM_BUILD)/2_4_scan_swap.odb))
+$(eval $(call valongo_pim_stage,3_2_scan_chains,scan_chains,$(VALONGO_PIM_BUILD)/3_1_global_place.odb))
+$(eval $(call valongo_pim_stage,3_3_resize,resize,$(VALONGO_PIM_BUILD)/3_2_scan_chains.odb))
+$(eval $(call valongo_pim_stage,3_4_detail_place,detail_place,$(VALONGO_PIM_BUILD)/3_3_resize.odb))
+
+# CHECKS AND PICTURE
+valongo_pim-check: $(VALONGO_PIM_BUILD)/3_4_detail_place.odb
+	$(VALONGO_PIM_OPENROAD) $(VALONGO_PIM_FLOW)/check_targets.tcl
+
+valongo_pim-image: $(VALONGO_PIM_BUILD)/3_4_detail_place.odb
+	$(VALONGO_PIM_OPENROAD) $(VALONGO_PIM_FLOW)/image.tcl
+
+valongo_pim-clean:
+	rm -rf $(VALONGO_PIM_BUILD)/orfs $(VALONGO_PIM_BUILD)/*.odb $(VALONGO_PIM_BUILD)/*.stamp $(VALONGO_PIM_BUILD)/1_synth.v
+
+valongo_pim-force:
