@@ -618,13 +618,14 @@ CASES = [
 
 
 def main():
+    out = sys.argv[sys.argv.index("--out") + 1] if "--out" in sys.argv else HERE
     checked = pim_model.self_test()
     print("arithmetic: %d hand-worked cases pass" % checked)
     for index, (name, build) in enumerate(CASES):
         seed = 7 if name == "random" else 1000 + index
         case = Case(name, seed)
         build(case)
-        case.write_files(HERE)
+        case.write_files(out)
         if hasattr(case, "corner_depths"):
             print("%-16s cancellation depths %s" % (name, case.corner_depths))
         print("%-16s %5d steps %6d read beats %6d write beats (%d unchecked)" % (name, len(case.steps), len(case.beats), len(case.writes), case.unchecked))
