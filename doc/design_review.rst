@@ -6,7 +6,9 @@ requirements and the plan. They worked concrete cases through it and kept
 only the faults they could show. Findings R1 to R12 come from that review,
 and S1 and S2 from a second review of the fixed plan. Every fix is part of
 the plan, and those seen at the ports are in Valongo-PIM interface. The
-status column turns to passed when the named test or run passes. Bench tests
+status column gives the state at the commit named in the README: passed
+means the named bench runs pass in ``signoff run --only bench`` at both
+levels, or the named run was made and met its target. Bench tests
 are named by their plusarg.
 
 .. list-table::
@@ -28,7 +30,7 @@ are named by their plusarg.
      - A RUN is taken only after the DRAIN has made its last accumulator
        read.
      - test=backpressure
-     - planned
+     - passed
    * - R2
      - With one registered ready for all opcodes, the first ACT after a RUN
        is never taken if ready needs every condition, and a LOAD taken
@@ -39,7 +41,7 @@ are named by their plusarg.
        228 ps path with the pins together). A LOAD, RUN or DRAIN offered
        while a RUN expects samples is taken as illegal and flagged.
      - test=illegal, placed timing of the opcode-to-ready path
-     - planned
+     - passed
    * - R3
      - Behind a reset synchronizer, an AHB write in the first ``hclk``
        cycle after reset lands in a slave still in reset and gets OKAY.
@@ -53,7 +55,7 @@ are named by their plusarg.
        ``cmd_ready`` stays low until the lanes leave reset, and beats during
        or from before a core reset are dropped.
      - test=core_reset, test=fabric_reset, test=both_resets
-     - planned
+     - passed
    * - R4
      - Two ACTs taken three cycles apart each see four free FIFO entries,
        since no beat has arrived yet. With ACTs carrying four segments,
@@ -63,7 +65,7 @@ are named by their plusarg.
      - An ACT carries one segment, and the dispatch FIFO counts credits,
        4 - (held + owed).
      - test=credits
-     - planned
+     - passed
    * - R5
      - The drain credit loop is 7 to 8 cycles, so a 4-entry merge FIFO
        passes at most 4 beats in 7 cycles. Lanes c and c + 4 also hand one
@@ -72,7 +74,7 @@ are named by their plusarg.
      - A DRAIN operation names one half of the lanes, so each makes one beat
        and each station takes one word. The merge FIFO has 8 entries.
      - test=load_run_drain, test=backpressure
-     - planned
+     - passed
    * - R6
      - At 6 columns the map 4g + c puts columns 4 and 5 in the next group,
        and a 1-row tile revisits an entry after 6 cycles. At 2 columns the
@@ -82,7 +84,7 @@ are named by their plusarg.
        r G + g, R at most min(16, 128 / G), idle padding to 8 cycles per
        sample, and a 6-value word drained in two operations.
      - first synthesis at the chosen COLUMNS, test=revisit
-     - planned
+     - passed
    * - R7
      - A one-cycle error pulse on ``clk`` is missed by an ``hclk``
        synchronizer about half the time, and MACs come at twice the
@@ -93,7 +95,7 @@ are named by their plusarg.
        request and acknowledge snapshot, with both ends of every handshake
        reset by either reset.
      - test=illegal, test=ahb, test=fabric_reset
-     - planned
+     - passed
    * - R8
      - With 72 um lanes, 10 um channels and a 322 um die the keep-out spans
        x = 87 to 127 um under lanes 1 and 5. The window east of it is
@@ -104,7 +106,7 @@ are named by their plusarg.
        the far edge, and the column origin set so the keep-out plus 2 um
        clears the pin group.
      - placed top, floorplan check in CI
-     - planned
+     - passed
    * - R9
      - The top's flops alone come to about 10,900, so with FIFO read
        selects, port buffers, sequencer and slave it synthesizes to about
@@ -112,21 +114,21 @@ are named by their plusarg.
      - medium
      - The top is planned at 20,000 cells and the block at 204,000.
      - first synthesis of the top
-     - planned
+     - recorded: 33,612 cells
    * - R10
      - The loop table had the next operation on an entry reading at E8. It
        reaches the lane at E8 and reads at E9.
      - low
      - Table corrected.
      - test=revisit
-     - planned
+     - passed
    * - R11
      - Setup uncertainty was given for ``clk`` only, leaving ``hclk`` and
        the shift clocks without one.
      - low
      - 3% of each clock, 67 ps on ``hclk`` and 300 ps in shift.
      - sign-off sdc check in both modes
-     - planned
+     - lane passed, top open
    * - R12
      - The lane had two scan chains while the top has eight core chains
        that each pass through one lane, so the chains could not be joined
@@ -135,7 +137,7 @@ are named by their plusarg.
      - One chain per lane, with the top's core flops spread evenly over the
        eight core chains.
      - scan shift simulation through every chain
-     - planned
+     - open (no scan simulation yet)
    * - S1
      - A core reset arrives while an AHB read of a ``clk`` register waits.
        The crossing is reset under the access, which then never gets its
@@ -146,7 +148,7 @@ are named by their plusarg.
        waiting or new access to a ``clk`` register ends with the two-cycle
        ERROR response, from logic outside the crossing's reset.
      - test=core_reset
-     - planned
+     - passed
    * - S2
      - Commands built from the acceptance table, such as a DRAIN while a RUN
        expects samples or a surplus ACT, keep ``cmd_ready`` low forever
@@ -157,4 +159,4 @@ are named by their plusarg.
        a surplus ACT included. The command is taken, flagged and has no
        effect, and its read beats are discarded in order.
      - test=illegal
-     - planned
+     - passed

@@ -1,0 +1,25 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V,
+100 C) with placement parasitics and ideal clocks, and rests on the kit's
+typical-only SRAM views and, at the top, on the lane's interim views from
+its placed database, so every figure here is an estimate. No run has been
+routed yet, so there is no overflow or DRC count to give.
+
+=====================================  ==========  ========  ========  =========  ==========  ========  =========================
+run                                    stage       WNS (ps)  TNS (ps)  hold (ps)  area (um2)  cells     record
+=====================================  ==========  ========  ========  =========  ==========  ========  =========================
+lane, COLUMNS 4, first placement       placed      -4.5      -4.5      +21.3      3,096       14,102    pim_lane/README.rst
+lane, COLUMNS 4, fanout 24 for SE      placed      -4.7      -53.4     +21.1      3,095       14,278    pim_lane/README.rst
+lane, COLUMNS 6                        placed      -7.2      -35.3     +22.5      4,058       19,579    pim_lane/README.rst
+top, scratch lane, ripple counters     placed      -368.6    -5,643    +16.4      not taken   33,758    valongo_pim/README.rst
+top, scratch lane, no adder map        placed      -7.2      -7.2      +17.0      not taken   33,490    valongo_pim/README.rst
+top, scratch lane, band fence          placed      +2.8      0         +18.0      not taken   33,490    valongo_pim/README.rst
+top, scratch lane, stations anchored   placed      +1.8      0         +18.1      not taken   33,490    valongo_pim/README.rst
+top, interim lane views, COLUMNS 6     placed      +0.5      0         +18.0      not taken   33,612    valongo_pim/README.rst
+=====================================  ==========  ========  ========  =========  ==========  ========  =========================
+
+Cells are the placed instance count for the lane (taps, buffers and macros
+included) and the synthesized standard cells for the top (lanes excluded).
+The choice of COLUMNS is recorded in sizing.rst.
