@@ -28,7 +28,7 @@ pim_lane-synth: $(PIM_LANE_BUILD)/1_synth.odb
 pim_lane-floorplan: $(PIM_LANE_BUILD)/2_4_scan.odb
 pim_lane-place: $(PIM_LANE_BUILD)/3_place.odb $(PIM_LANE_BUILD)/reports/wns.rpt
 pim_lane-report: $(PIM_LANE_BUILD)/reports/wns.rpt
-pim_lane-views: $(PIM_LANE_BUILD)/views/pim_lane_slow.lib $(PIM_LANE_BUILD)/views/pim_lane_fast.lib
+pim_lane-views: $(PIM_LANE_BUILD)/views/pim_lane_slow.lib $(PIM_LANE_BUILD)/views/pim_lane_fast.lib $(PIM_LANE_BUILD)/views/pim_lane_typical.lib
 
 # CI: the flow through global placement, which stops on its own checks, then the floorplan
 # and scan targets on that database
@@ -92,6 +92,9 @@ $(PIM_LANE_BUILD)/views/pim_lane_slow.lib: $(PIM_LANE_BUILD)/stamps/views.sha1
 
 $(PIM_LANE_BUILD)/views/pim_lane_fast.lib: $(PIM_LANE_BUILD)/stamps/views.sha1
 	LANE_CORNER=FF $(PIM_LANE_OPENROAD) $(PIM_LANE_FLOW)/views.tcl > $(PIM_LANE_BUILD)/logs/views_fast.log 2>&1
+
+$(PIM_LANE_BUILD)/views/pim_lane_typical.lib: $(PIM_LANE_BUILD)/stamps/views.sha1
+	LANE_CORNER=TT $(PIM_LANE_OPENROAD) $(PIM_LANE_FLOW)/views.tcl > $(PIM_LANE_BUILD)/logs/views_typical.log 2>&1
 
 pim_lane-clean:
 	rm -rf $(PIM_LANE_BUILD)

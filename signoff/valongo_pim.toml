@@ -27,7 +27,7 @@ model = ["rtl/macro_models/fakeregfile_128x64.sv"]
 name = "pim_lane"
 lef = "build/pim_lane/views/pim_lane.lef"
 gds = "build/pim_lane/final.gds"
-lib = { slow = "build/pim_lane/views/pim_lane_slow.lib", fast = "build/pim_lane/views/pim_lane_fast.lib" }
+lib = { slow = "build/pim_lane/views/pim_lane_slow.lib", typical = "build/pim_lane/views/pim_lane_typical.lib", fast = "build/pim_lane/views/pim_lane_fast.lib" }
 report = "build/signoff/pim_lane/report.json"
 
 [[inserted]]
