@@ -18,6 +18,8 @@ top, scratch lane, no adder map        placed      -7.2      -7.2      +17.0    
 top, scratch lane, band fence          placed      +2.8      0         +18.0      not taken   33,490    valongo_pim/README.rst
 top, scratch lane, stations anchored   placed      +1.8      0         +18.1      not taken   33,490    valongo_pim/README.rst
 top, interim lane views, COLUMNS 6     placed      +0.5      0         +18.0      not taken   33,612    valongo_pim/README.rst
+lane, CI run at 37551e4                placed      -5.3      -11.4     +22.3      4,059       19,358    ci_37551e4.rst
+top, CI run at 37551e4                 placed      -12.5     -12.7     +18.1      not taken   33,620    ci_37551e4.rst
 =====================================  ==========  ========  ========  =========  ==========  ========  =========================
 
 Cells are the placed instance count for the lane (taps, buffers and macros
