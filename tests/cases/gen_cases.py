@@ -329,6 +329,83 @@ def corner_tile(case, rows=4, samples=6):
     return sorted({str(depth) for _, _, depth in seen if depth is not None})
 
 
+def directed_tile(case, gradient, activation):
+    """A tile from fixed gradients gradient[n][r] and activations activation[n][g], the same in every lane.
+
+    Element k of a segment takes the value of its group k // COLUMNS, so every column sees every group value.
+    """
+    rows = len(gradient[0])
+    samples = len(gradient)
+    beats = []
+    for sample in range(samples):
+        for word in range(4):
+            values = [gradient[sample][4 * word + i] if 4 * word + i < rows else 0 for i in range(4)]
+            beats.append(pack([pack(values, 16)] * 8, 64))
+    case.command(pim_model.OP_LOAD | ((len(beats) - 1) << 8), beats)
+    case.run(rows, samples)
+    for sample in range(samples):
+        segment = [activation[sample][k // case.model.columns] for k in range(32)]
+        case.command(pim_model.OP_ACT, [pack(segment, 16)])
+    case.drain()
+
+
+def _sign_pairs(value):
+    return [value, value ^ 0x8000]
+
+
+def special_tiles(case):
+    """Overflowing products, infinities, NaN inputs and zero times infinity in every lane and column."""
+    # products at and around the top of the exponent range (one sample)
+    near = [0x7F00, 0xFF7F, 0x5F80, 0xDFFF, 0x5F00, 0x7F80, 0xFF80, 0x7FC1,
+            0xFFA5, 0x0000, 0x8000, 0x0005, 0x3F80, 0xC040, 0x6000, 0x5FC0]
+    directed_tile(case, [near], [[0x5F80, 0xDF7F, 0x3F80, 0x5F00, 0xC000, 0x0000]])
+    directed_tile(case, [[value ^ 0x8000 for value in near]], [[0xDF80, 0x5F7F, 0x5F40, 0xDF00, 0x7F80, 0x3F80]])
+
+    # infinities, NaN and overflow in the add (two samples)
+    first = [0x7F80, 0x4040, 0x7F80, 0x7FC1, 0x4040, 0x0000, 0x7F80, 0x0001,
+             0x7F7F, 0x7F7F, 0x7F7F, 0x7F00, 0xFF80, 0xC0A0, 0x0000, 0x8000]
+    second = [0x4040, 0x7F80, 0x7F80, 0x4040, 0xFF81, 0x7F80, 0x0000, 0xFF80,
+              0x7F7F, 0x7300, 0x7B80, 0x7F00, 0x7FC0, 0x7F80, 0x0000, 0x7F80]
+    directed_tile(case, [first, second], [[0x3F80, 0xBF80, 0x3F80, 0xBF80, 0x4000, 0x3F80],
+                                          [0x3F80, 0x3F80, 0xBF80, 0xBF80, 0x3F80, 0x0000]])
+
+    # special activations against finite, zero and special gradients
+    first = [0x3F80, 0xBF80, 0x0000, 0x3F80, 0x0001, 0x7F80, 0x4000, 0x7FC3]
+    second = [0x3F80, 0x4040, 0x3F80, 0x0000, 0x8000, 0xFF80, 0xC000, 0x3F80]
+    directed_tile(case, [first, second], [[0x7F80, 0xFF80, 0x7FC5, 0x0000, 0x0003, 0x3F80],
+                                          [0x3F80, 0xBF80, 0x4000, 0x7F80, 0xFF80, 0x7FC0]])
+    directed_tile(case, [second, first], [[0xBF80, 0x4000, 0x7F80, 0xFF80, 0x7FC0, 0x3F80],
+                                          [0xFF80, 0x7FC5, 0x0000, 0x7F80, 0x8003, 0x3F80]])
+
+
+def cancellation_tiles(case):
+    """Sums a + b - a that cancel b's distance below a, for every depth 0 to 26 and every sign pair.
+
+    Row r holds a coarse distance and a sign pair, group g adds g to the distance.
+    """
+    depths = set()
+    for coarse_levels, mantissa in (((0, 5, 10, 15), 0x00), ((18, 20, 22, 24), 0x00), ((0, 5, 10, 15), 0x55), ((16, 19, 21, 23), 0x2B)):
+        first = []
+        second = []
+        for coarse in coarse_levels:
+            for signs in range(4):
+                base = 0x3F80 | (mantissa if coarse % 2 else 0) | ((signs & 1) << 15)
+                first.append(base)
+                second.append(((signs >> 1) << 15) | ((127 - coarse) << 7) | (mantissa >> 1))
+        activation = [[0x3F80] * 6, [((127 - group) << 7) if group < 6 else 0x3F80 for group in range(6)], [0xBF80] * 6]
+        directed_tile(case, [first, second, first], activation)
+        for row in range(len(first)):
+            for group in range(5):
+                total = pim_model.fp32_add(0, pim_model.bf16_mul(first[row], activation[0][group]))
+                for sample, gradient in ((1, second), (2, first)):
+                    product = pim_model.bf16_mul(gradient[row], activation[sample][group])
+                    depth = _cancellation(total, product)
+                    if depth is not None:
+                        depths.add((depth, (pim_model.fp32_add(total, product) >> 31) & 1))
+                    total = pim_model.fp32_add(total, product)
+    return depths
+
+
 # CASES
 
 def case_load_run_drain(case):
@@ -361,6 +438,10 @@ def case_revisit(case):
     case.tile(2, 32)
     case.tile(3, 20)
     case.tile(3, 12, clear=0)
+    case.sync()
+    case.check()
+    special_tiles(case)
+    case.cancellation_depths = cancellation_tiles(case)
     case.sync()
     case.check()
 
@@ -628,6 +709,9 @@ def main():
         case.write_files(out)
         if hasattr(case, "corner_depths"):
             print("%-16s cancellation depths %s" % (name, case.corner_depths))
+        if hasattr(case, "cancellation_depths"):
+            missing = [(depth, sign) for depth in range(25) for sign in (0, 1) if (depth, sign) not in case.cancellation_depths]
+            print("%-16s cancellation depths 0 to 24, both result signs, missing %s" % (name, missing))
         print("%-16s %5d steps %6d read beats %6d write beats (%d unchecked)" % (name, len(case.steps), len(case.beats), len(case.writes), case.unchecked))
 
 
