@@ -349,10 +349,6 @@ def directed_tile(case, gradient, activation):
     case.drain()
 
 
-def _sign_pairs(value):
-    return [value, value ^ 0x8000]
-
-
 def special_tiles(case):
     """Overflowing products, infinities, NaN inputs and zero times infinity in every lane and column."""
     # products at and around the top of the exponent range (one sample)
@@ -379,9 +375,10 @@ def special_tiles(case):
 
 
 def cancellation_tiles(case):
-    """Sums a + b - a that cancel b's distance below a, for every depth 0 to 26 and every sign pair.
+    """Sums a + b - a that cancel to the distance of b below a, for every depth 0 to 24 and every sign pair.
 
-    Row r holds a coarse distance and a sign pair, group g adds g to the distance.
+    Each row holds a coarse distance and a sign pair, and group g adds g to the distance. Returns the
+    (depth, result sign) pairs reached in groups 0 to 4, which every column computes.
     """
     depths = set()
     for coarse_levels, mantissa in (((0, 5, 10, 15), 0x00), ((18, 20, 22, 24), 0x00), ((0, 5, 10, 15), 0x55), ((16, 19, 21, 23), 0x2B)):
@@ -392,7 +389,7 @@ def cancellation_tiles(case):
                 base = 0x3F80 | (mantissa if coarse % 2 else 0) | ((signs & 1) << 15)
                 first.append(base)
                 second.append(((signs >> 1) << 15) | ((127 - coarse) << 7) | (mantissa >> 1))
-        activation = [[0x3F80] * 6, [((127 - group) << 7) if group < 6 else 0x3F80 for group in range(6)], [0xBF80] * 6]
+        activation = [[0x3F80] * 6, [(127 - group) << 7 for group in range(6)], [0xBF80] * 6]
         directed_tile(case, [first, second, first], activation)
         for row in range(len(first)):
             for group in range(5):
