@@ -100,3 +100,20 @@ pim_lane-clean:
 	rm -rf $(PIM_LANE_BUILD)
 
 pim_lane-force:
+
+# CLOCK TREE AND GLOBAL ROUTE
+# Each stage loads both corners and prints its figures on a STAGE line of its log.
+PIM_LANE_TREE_SCRIPTS := $(PIM_LANE_FLOW)/stage_report.tcl $(PIM_LANE_SETTINGS)
+
+.PHONY: pim_lane-cts pim_lane-grt
+
+pim_lane-cts: $(PIM_LANE_BUILD)/4_2_cts_repair.odb
+pim_lane-grt: $(PIM_LANE_BUILD)/5_1_global_route.odb
+
+$(eval $(call pim_lane_stamp,cts,$(PIM_LANE_BUILD)/3_place.odb $(PIM_LANE_FLOW)/cts.tcl $(PIM_LANE_TREE_SCRIPTS)))
+$(eval $(call pim_lane_stamp,cts_repair,$(PIM_LANE_BUILD)/4_1_cts.odb $(PIM_LANE_FLOW)/cts_repair.tcl $(PIM_LANE_TREE_SCRIPTS)))
+$(eval $(call pim_lane_stamp,global_route,$(PIM_LANE_BUILD)/4_2_cts_repair.odb $(PIM_LANE_FLOW)/global_route.tcl $(PIM_LANE_TREE_SCRIPTS)))
+
+$(eval $(call pim_lane_stage,cts,4_1_cts,cts))
+$(eval $(call pim_lane_stage,cts_repair,4_2_cts_repair,cts_repair))
+$(eval $(call pim_lane_stage,global_route,5_1_global_route,global_route))

@@ -5,7 +5,8 @@ One row for each run that decided something. Timing is at SS (0.63 V,
 100 C) with placement parasitics and ideal clocks, and rests on the kit's
 typical-only SRAM views and, at the top, on the lane's interim views from
 its placed database, so every figure here is an estimate. No run has been
-routed yet, so there is no overflow or DRC count to give.
+routed in detail, so there is no DRC count to give. Hold is at SS unless
+marked FF.
 
 =====================================  ==========  ========  ========  =========  ==========  ========  =========================
 run                                    stage       WNS (ps)  TNS (ps)  hold (ps)  area (um2)  cells     record
@@ -20,6 +21,9 @@ top, scratch lane, stations anchored   placed      +1.8      0         +18.1    
 top, interim lane views, COLUMNS 6     placed      +0.5      0         +18.0      not taken   33,612    valongo_pim/README.rst
 lane, CI run at 37551e4                placed      -5.3      -11.4     +22.3      4,059       19,358    ci_37551e4.rst
 top, CI run at 37551e4                 placed      -12.5     -12.7     +18.1      not taken   33,620    ci_37551e4.rst
+lane, clock tree                       cts         -82.3     -5,275    -21.3 FF   4,153       19,967    pim_lane/README.rst
+lane, repair after the tree            cts         -3.5      -5.2      +8.3 FF    4,294       21,883    pim_lane/README.rst
+lane, global route (overflow 9,671)    grt         -74.8     -2,701    +3.8 FF    not taken   21,883    pim_lane/README.rst
 =====================================  ==========  ========  ========  =========  ==========  ========  =========================
 
 Cells are the placed instance count for the lane (taps, buffers and macros
