@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 include flow/pim_lane.mk
 include flow/valongo_pim.mk
 
-.PHONY: ci model-test cases-check xcheck bench mutants early signoff clean
+.PHONY: ci model-test cases-check xcheck bench coverage mutants early signoff clean
 
 # CI
 # The README's test command. Functional checks, the lane through global placement and the top's synthesis run
@@ -32,6 +32,10 @@ xcheck:
 bench:
 	signoff run signoff/valongo_pim.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_valongo_pim
 	signoff run signoff/pim_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_pim_lane
+
+coverage:
+	signoff run signoff/valongo_pim.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage_valongo_pim
+	signoff run signoff/pim_lane.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage_pim_lane
 
 mutants:
 	signoff run signoff/valongo_pim.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants_valongo_pim

@@ -27,6 +27,8 @@ function_stream() {
   step xcheck make xcheck &&
   step bench_valongo_pim signoff run signoff/valongo_pim.toml -j 4 --only lock,design,bench --out build/signoff/ci_bench_valongo_pim &&
   step bench_pim_lane signoff run signoff/pim_lane.toml -j 4 --only lock,design,bench --out build/signoff/ci_bench_pim_lane &&
+  step coverage_valongo_pim signoff run signoff/valongo_pim.toml -j 4 --only coverage --out build/signoff/ci_coverage_valongo_pim &&
+  step coverage_pim_lane signoff run signoff/pim_lane.toml -j 4 --only coverage --out build/signoff/ci_coverage_pim_lane &&
   step mutants signoff run signoff/valongo_pim.toml -j 4 --only mutants --out build/signoff/ci_mutants
 }
 
