@@ -26,6 +26,15 @@ module pim_lane
 
   assign scan_out = 1'b0;
 
+  // LANE NUMBER
+  // lane_id is a strap that never changes, so it is registered once here to keep it off the
+  // beat-select and drain-select paths.
+  logic [2:0] lane_number;
+
+  always_ff @(posedge clk) begin
+    lane_number <= lane_id;
+  end
+
   // E0 OPERATION REGISTER
   logic                  mac_e0;
   logic                  drain_e0;
@@ -39,7 +48,7 @@ module pim_lane
       drain_e0 <= 1'b0;
     end else begin
       mac_e0 <= op_code == OP_MAC;
-      drain_e0 <= op_code == OP_DRAIN && op_half == lane_id[2];
+      drain_e0 <= op_code == OP_DRAIN && op_half == lane_number[2];
     end
   end
 
@@ -65,7 +74,7 @@ module pim_lane
     end else begin
       staging_enable <= op_code == OP_MAC || op_code == OP_LOAD;
       staging_write <= op_code == OP_LOAD;
-      acc_read_enable <= op_code == OP_MAC || (op_code == OP_DRAIN && op_half == lane_id[2]);
+      acc_read_enable <= op_code == OP_MAC || (op_code == OP_DRAIN && op_half == lane_number[2]);
     end
   end
 
@@ -86,7 +95,7 @@ module pim_lane
   );
 
   always_ff @(posedge staging_data_clk) begin
-    staging_write_data <= bcast_data[64 * lane_id +: 64];
+    staging_write_data <= bcast_data[64 * lane_number +: 64];
   end
 
   // E0 OPERAND REGISTER

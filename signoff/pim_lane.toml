@@ -30,7 +30,16 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into one chain after global placement"
 
 # PORT BUDGETS
-# First cut of the lane's budgets, to be set again once from flat timing.
+# The bus inputs change no earlier than 25 ps after the mean clock arrival, the column station register's
+# clock-to-output at FF. Flat timing holds the top to it.
+[[timing.port]]
+name = ["bcast_*", "op_*"]
+modes = ["func"]
+input_ns = [0.025, 0.350]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

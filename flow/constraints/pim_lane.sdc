@@ -37,14 +37,17 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # BUS INTERFACE
 # Inputs come from the column station's registers and outputs go to them, both 350 ps from the mean clock arrival.
+# An input changes no earlier than 25 ps after the mean arrival, which the station register's clock-to-output
+# (about 30 ps at FF) covers. Flat timing holds the top to it.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 350 $bus_inputs
-set_input_delay {*}$outside -min 0 $bus_inputs
+set_input_delay {*}$outside -min 25 $bus_inputs
 set_output_delay {*}$outside -max 350 $bus_outputs
 set_output_delay {*}$outside -min 0 $bus_outputs
 
 # CONTROL AND SCAN
-# lane_id is tied at the top and never switches. It gets the bus budget, which bounds its paths without an exception.
+# lane_id is tied at the top and never switches. It gets the bus budget, which bounds its path to the lane number
+# register without an exception.
 set_input_delay {*}$outside -max 350 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 350 [get_ports scan_out]
