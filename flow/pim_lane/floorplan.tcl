@@ -43,4 +43,12 @@ remove_buffers
 # PINS
 place_lane_pins
 
+# BUS STRIP
+lassign [bus_pin_window] window_left window_right
+set strip [odb::dbBlockage_create [ord::get_db_block] \
+  [expr {round(($window_left - $bus_strip_reach) * $dbu)}] [expr {round($core_margin * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round(($core_margin + $bus_strip_height) * $dbu)}]]
+$strip setSoft
+$strip setMaxDensity $bus_strip_density
+
 save_stage 2_1_floorplan

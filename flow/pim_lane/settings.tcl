@@ -49,6 +49,12 @@ set south_strip 15.0
 
 # PLACEMENT
 set place_density 0.70
+# The bus registers, their input buffers and the drain register crowd the strip behind the bus
+# pins. Global placement packed it to over 90% and global routing overflowed there, so the strip
+# gets a partial blockage that holds cells to 55% of its area. It reaches 4 um west of the window.
+set bus_strip_height 14.0
+set bus_strip_reach 4.0
+set bus_strip_density 55
 # Repair splits the scan enable and other wide nets at this fanout.
 set max_fanout 24
 
