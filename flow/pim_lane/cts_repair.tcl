@@ -12,7 +12,9 @@ read_constraints_after_tree
 set hold_margin 10
 set_max_fanout $max_fanout [current_design]
 repair_design
+hold_scan_enable
 repair_timing -setup -setup_margin 0 -skip_pin_swap
+release_scan_enable
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 

@@ -25,6 +25,17 @@ proc read_constraints_after_tree {{parasitics placement}} {
   read_constraints $project_root/flow/constraints/pim_lane.sdc
 }
 
+# SCAN ENABLE
+# Setup is repaired and reported with scan_en held low, as functional sign-off holds it; shift
+# runs at 10 ns. Hold is repaired with it free, so that the shift paths into SI get their delay.
+proc hold_scan_enable {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+proc release_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # STAGE REPORT
 proc slack_ps {corner side} {
   return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]
@@ -67,8 +78,12 @@ proc report_stage {stage} {
   set report_dir $build_dir/reports
   file mkdir $report_dir
 
+  hold_scan_enable
+  set setup_wns [slack_ps slow max]
+  set setup_tns [tns_ps slow max]
   report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_setup.rpt
+  release_scan_enable
   report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
     -digits 1 > $report_dir/${stage}_hold.rpt
   report_clock_latency -scenes slow -digits 1 > $report_dir/${stage}_clock.rpt
@@ -79,7 +94,7 @@ proc report_stage {stage} {
   report_design_area
 
   set figures [dict create \
-    setup_wns_ss [slack_ps slow max] setup_tns_ss [tns_ps slow max] \
+    setup_wns_ss $setup_wns setup_tns_ss $setup_tns \
     hold_wns_ff [slack_ps fast min] hold_tns_ff [tns_ps fast min] hold_wns_ss [slack_ps slow min] \
     insertion_ss [mean_clock_arrival clk slow] insertion_ff [mean_clock_arrival clk fast]]
   foreach corner {slow fast} label {ss ff} {
