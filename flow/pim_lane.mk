@@ -28,7 +28,7 @@ pim_lane-synth: $(PIM_LANE_BUILD)/1_synth.odb
 pim_lane-floorplan: $(PIM_LANE_BUILD)/2_4_scan.odb
 pim_lane-place: $(PIM_LANE_BUILD)/3_place.odb $(PIM_LANE_BUILD)/reports/wns.rpt
 pim_lane-report: $(PIM_LANE_BUILD)/reports/wns.rpt
-pim_lane-views: $(PIM_LANE_BUILD)/views/pim_lane_slow.lib $(PIM_LANE_BUILD)/views/pim_lane_fast.lib $(PIM_LANE_BUILD)/views/pim_lane_typical.lib
+pim_lane-views: $(PIM_LANE_BUILD)/views/pim_lane_insertion.txt
 
 # CI: the flow through global placement, which stops on its own checks, then the floorplan
 # and scan targets on that database
@@ -55,7 +55,6 @@ $(eval $(call pim_lane_stamp,scan,$(PIM_LANE_BUILD)/2_3_pdn.odb $(PIM_LANE_FLOW)
 $(eval $(call pim_lane_stamp,global_place,$(PIM_LANE_BUILD)/2_4_scan.odb $(PIM_LANE_FLOW)/global_place.tcl $(PIM_LANE_FLOW)/check_flow.tcl flow/scripts/scan_stitch.tcl $(PIM_LANE_SETTINGS)))
 $(eval $(call pim_lane_stamp,detail_place,$(PIM_LANE_BUILD)/3_1_global_place.odb $(PIM_LANE_FLOW)/detail_place.tcl $(PIM_LANE_SETTINGS)))
 $(eval $(call pim_lane_stamp,report,$(PIM_LANE_BUILD)/3_place.odb $(PIM_LANE_FLOW)/report.tcl $(PIM_LANE_SETTINGS)))
-$(eval $(call pim_lane_stamp,views,$(PIM_LANE_BUILD)/3_place.odb $(PIM_LANE_FLOW)/views.tcl $(PIM_LANE_SETTINGS)))
 
 # SYNTHESIS
 # ORFS judges by dates, so its work folder is cleared first and the result copied out.
@@ -86,16 +85,6 @@ $(eval $(call pim_lane_stage,detail_place,3_place,detail_place))
 $(PIM_LANE_BUILD)/reports/wns.rpt: $(PIM_LANE_BUILD)/stamps/report.sha1
 	$(PIM_LANE_OPENROAD) $(PIM_LANE_FLOW)/report.tcl > $(PIM_LANE_BUILD)/logs/report.log 2>&1
 
-# VIEWS
-$(PIM_LANE_BUILD)/views/pim_lane_slow.lib: $(PIM_LANE_BUILD)/stamps/views.sha1
-	LANE_CORNER=SS $(PIM_LANE_OPENROAD) $(PIM_LANE_FLOW)/views.tcl > $(PIM_LANE_BUILD)/logs/views_slow.log 2>&1
-
-$(PIM_LANE_BUILD)/views/pim_lane_fast.lib: $(PIM_LANE_BUILD)/stamps/views.sha1
-	LANE_CORNER=FF $(PIM_LANE_OPENROAD) $(PIM_LANE_FLOW)/views.tcl > $(PIM_LANE_BUILD)/logs/views_fast.log 2>&1
-
-$(PIM_LANE_BUILD)/views/pim_lane_typical.lib: $(PIM_LANE_BUILD)/stamps/views.sha1
-	LANE_CORNER=TT $(PIM_LANE_OPENROAD) $(PIM_LANE_FLOW)/views.tcl > $(PIM_LANE_BUILD)/logs/views_typical.log 2>&1
-
 pim_lane-clean:
 	rm -rf $(PIM_LANE_BUILD)
 
@@ -117,3 +106,40 @@ $(eval $(call pim_lane_stamp,global_route,$(PIM_LANE_BUILD)/4_2_cts_repair.odb $
 $(eval $(call pim_lane_stage,cts,4_1_cts,cts))
 $(eval $(call pim_lane_stage,cts_repair,4_2_cts_repair,cts_repair))
 $(eval $(call pim_lane_stage,global_route,5_1_global_route,global_route))
+
+# DETAILED ROUTE AND FINAL DATABASE
+.PHONY: pim_lane-route pim_lane-final pim_lane-gds
+
+pim_lane-route: $(PIM_LANE_BUILD)/5_2_detail_route.odb
+pim_lane-final: $(PIM_LANE_BUILD)/final.odb
+pim_lane-gds: $(PIM_LANE_BUILD)/final.gds
+
+$(eval $(call pim_lane_stamp,detail_route,$(PIM_LANE_BUILD)/5_1_global_route.odb $(PIM_LANE_FLOW)/detail_route.tcl $(PIM_LANE_TREE_SCRIPTS)))
+$(eval $(call pim_lane_stamp,final,$(PIM_LANE_BUILD)/5_2_detail_route.odb $(PIM_LANE_FLOW)/final.tcl $(PIM_LANE_TREE_SCRIPTS)))
+
+$(eval $(call pim_lane_stage,detail_route,5_2_detail_route,detail_route))
+$(eval $(call pim_lane_stage,final,final,final))
+
+# HAND-OFF VIEWS
+# Timing models come from the routed lane, one corner a session. CI builds them from the placed lane
+# instead (PIM_LANE_VIEW_STAGE = place), as estimates for the top's placement.
+PIM_LANE_VIEW_STAGE ?= final
+PIM_LANE_VIEW_SOURCE = $(if $(filter place,$(PIM_LANE_VIEW_STAGE)),$(PIM_LANE_BUILD)/3_place.odb,$(PIM_LANE_BUILD)/final.odb)
+
+$(eval $(call pim_lane_stamp,views,$(PIM_LANE_VIEW_SOURCE) $(PIM_LANE_FLOW)/views.tcl $(PIM_LANE_SETTINGS),$(PIM_LANE_VIEW_STAGE)))
+
+define pim_lane_view
+$(PIM_LANE_BUILD)/views/pim_lane_$(2).lib: $(PIM_LANE_BUILD)/stamps/views.sha1
+	LANE_CORNER=$(1) LANE_VIEW_STAGE=$(PIM_LANE_VIEW_STAGE) $(PIM_LANE_OPENROAD) $(PIM_LANE_FLOW)/views.tcl > $(PIM_LANE_BUILD)/logs/views_$(2).log 2>&1 \
+	  || { tail -20 $(PIM_LANE_BUILD)/logs/views_$(2).log; exit 1; }
+endef
+
+$(eval $(call pim_lane_view,SS,slow))
+$(eval $(call pim_lane_view,FF,fast))
+$(eval $(call pim_lane_view,TT,typical))
+
+$(PIM_LANE_BUILD)/views/pim_lane_insertion.txt: $(PIM_LANE_BUILD)/views/pim_lane_slow.lib $(PIM_LANE_BUILD)/views/pim_lane_fast.lib $(PIM_LANE_BUILD)/views/pim_lane_typical.lib
+	cat $(PIM_LANE_BUILD)/views/insertion_slow.txt $(PIM_LANE_BUILD)/views/insertion_fast.txt > $@
+	if [ "$(PIM_LANE_VIEW_STAGE)" = final ]; then \
+	  cp $(PIM_LANE_BUILD)/final.v $(PIM_LANE_BUILD)/final.spef $(PIM_LANE_BUILD)/views/ && \
+	  cp flow/constraints/pim_lane.sdc $(PIM_LANE_BUILD)/views/pim_lane.sdc; fi

@@ -38,7 +38,7 @@ function_stream() {
 physical_stream() {
   step lane_gpl make pim_lane-gpl &&
   step early_pim_lane signoff run signoff/pim_lane.toml -j 4 --early build/pim_lane/3_1_global_place.odb --out build/signoff/ci_early_pim_lane &&
-  step lane_views make pim_lane-place pim_lane-views &&
+  step lane_views make pim_lane-place pim_lane-views PIM_LANE_VIEW_STAGE=place &&
   step top_place make valongo_pim-place &&
   step top_targets make valongo_pim-check &&
   step early_valongo_pim signoff run signoff/valongo_pim.toml -j 4 --early build/valongo_pim/3_4_detail_place.odb --out build/signoff/ci_early_valongo_pim
