@@ -57,8 +57,8 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 # a bound on its wire and logic delay instead, and no hold check. A crossing ends on the first stage of a
 # pim_sync or carries data that the handshake holds still while it is read. Flop names keep their
 # register's brackets, which a pattern matches with ?.
-set to_fabric [get_pins {*u_acknowledge_sync.stage?0?*/D *u_fabric_echo_sync.stage?0?*/D}]
-set to_core [get_pins {*u_request_sync.stage?0?*/D *u_core_echo_sync.stage?0?*/D}]
+set to_fabric [get_pins -regexp {.*(u_acknowledge_sync|u_fabric_echo_sync)\.stage\\?\[0\\?\].*/D}]
+set to_core [get_pins -regexp {.*(u_request_sync|u_core_echo_sync)\.stage\\?\[0\\?\].*/D}]
 set snapshot [get_cells {*u_status.snapshot?*}]
 set request [get_cells {*u_ahb_slave.request_index?* *u_ahb_slave.request_write* *u_ahb_slave.request_data?*}]
 
@@ -81,7 +81,7 @@ set_false_path -hold -from $request -to [get_clocks clk]
 
 # Each reset pin also feeds a synchronizer in the other domain. Its input delay counts toward the bound,
 # which is one fabric period because either reset lasts at least four hclk cycles.
-set_max_delay 2222 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {*u_core_reset_sync.stage?0?*/D}]
-set_false_path -hold -from [get_ports rst_n] -to [get_pins {*u_core_reset_sync.stage?0?*/D}]
-set_max_delay 2222 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins {*u_fabric_reset_sync.stage?0?*/D}]
-set_false_path -hold -from [get_ports hresetn] -to [get_pins {*u_fabric_reset_sync.stage?0?*/D}]
+set_max_delay 2222 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins -regexp {.*u_core_reset_sync\.stage\\?\[0\\?\].*/D}]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins -regexp {.*u_core_reset_sync\.stage\\?\[0\\?\].*/D}]
+set_max_delay 2222 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins -regexp {.*u_fabric_reset_sync\.stage\\?\[0\\?\].*/D}]
+set_false_path -hold -from [get_ports hresetn] -to [get_pins -regexp {.*u_fabric_reset_sync\.stage\\?\[0\\?\].*/D}]

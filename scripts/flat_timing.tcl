@@ -1,0 +1,302 @@
+# SETTINGS
+set project [file normalize [file join [file dirname [info script]] ..]]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set corner [setting FLAT_CORNER slow]
+set mode [setting FLAT_MODE func]
+set top_netlist [setting FLAT_TOP_NETLIST $project/build/valongo_pim/final.v]
+set lane_netlist [setting FLAT_LANE_NETLIST $project/build/pim_lane/final.v]
+set top_spef [setting FLAT_TOP_SPEF $project/build/valongo_pim/final.spef]
+set lane_spef [setting FLAT_LANE_SPEF $project/build/pim_lane/final.spef]
+set out_dir [setting FLAT_OUT $project/build/flat_timing/${corner}_$mode]
+set no_parasitics [setting FLAT_NO_PARASITICS 0]
+set unannotated_limit [setting FLAT_UNANNOTATED_LIMIT 10]
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
+
+set failures {}
+
+proc stop {message} {
+  puts "ERROR $message"
+  puts "FLAT TIMING FAIL $::corner $::mode"
+  exit 1
+}
+
+# Runs a command with its messages captured, prints them, and notes a failure for any
+# warning or error, so that a name matching nothing or a black box can't pass unseen.
+proc checked {label command} {
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $command} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$code} {
+    stop "$label: $message"
+  }
+  set problems [regexp -all -line {^(Warning|Error)} $text]
+  if {$problems} {
+    set first [lindex [regexp -all -inline -line {^(?:Warning|Error).*$} $text] 0]
+    lappend ::failures "$label: $problems warnings or errors, the first: $first"
+  }
+  return $text
+}
+
+switch $corner {
+  slow { set liberty_corner SS }
+  fast { set liberty_corner FF }
+  default { stop "FLAT_CORNER must be slow or fast, not '$corner'" }
+}
+switch $mode {
+  func { set sdc_file $project/flow/constraints/valongo_pim.sdc }
+  shift { set sdc_file $project/flow/constraints/valongo_pim_shift.sdc }
+  default { stop "FLAT_MODE must be func or shift, not '$mode'" }
+}
+set sdc_file [setting FLAT_SDC $sdc_file]
+
+set inputs [list $top_netlist $lane_netlist $sdc_file]
+if {!$no_parasitics} {
+  lappend inputs $top_spef $lane_spef
+}
+foreach file $inputs {
+  if {![file readable $file]} {
+    stop "missing input $file"
+  }
+}
+file mkdir $out_dir
+
+# LIBERTY
+# The lane flow's list, with SLVT added when either netlist uses it.
+source $project/flow/pim_lane/settings.tcl
+foreach file [list $top_netlist $lane_netlist] {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {[regexp {_ASAP7_75t_SL\M} $text] && "SL" ni $vt_tags} {
+    lappend vt_tags SL
+  }
+}
+unset text
+
+# STA 1212 flags output pins with timing groups in the kit's own Liberty, and nothing here depends on them.
+suppress_msg 1212
+foreach file [liberty_files $liberty_corner] {
+  if {![file readable $file]} {
+    stop "missing Liberty file $file"
+  }
+  checked "read_liberty [file tail $file]" [list read_liberty $file]
+}
+
+# NETLISTS
+checked "read_verilog lane" [list read_verilog $lane_netlist]
+checked "read_verilog top" [list read_verilog $top_netlist]
+checked "link_design" {link_design valongo_pim}
+foreach lane $lanes {
+  if {[get_cells -quiet $lane] eq ""} {
+    stop "lane instance $lane is missing"
+  }
+}
+if {[llength $failures]} {
+  stop "the netlists did not link cleanly: [join $failures {; }]"
+}
+
+# PARASITICS
+# Every lane is the same routed block, so one SPEF annotates all eight under their paths.
+if {$no_parasitics} {
+  puts "NOTE no parasitics read (FLAT_NO_PARASITICS): wires are ideal and clocks stay ideal, so these figures are not flat timing of a routed design"
+} else {
+  checked "read_spef top" [list read_spef $top_spef]
+  foreach lane $lanes {
+    checked "read_spef $lane" [list read_spef -path $lane $lane_spef]
+  }
+  set annotation [checked "report_parasitic_annotation" {report_parasitic_annotation}]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    stop "report_parasitic_annotation gave no count"
+  }
+  puts "parasitics: $unannotated unannotated and $partial partially annotated drivers, limit $unannotated_limit"
+  if {$unannotated + $partial > $unannotated_limit} {
+    lappend failures "$unannotated unannotated and $partial partially annotated drivers, limit $unannotated_limit"
+    report_parasitic_annotation -report_unannotated > $out_dir/unannotated.rpt
+  }
+}
+
+# CONSTRAINTS
+# Functional sign-off holds scan_en low, which the constraints leave to the session. It is
+# set first so that the constraints measure the clock arrival with it in place.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# The port budgets count from the mean clock arrival once the tree is built, which the
+# constraints learn from this flag.
+if {!$no_parasitics} {
+  set ::clock_tree_built 1
+}
+checked "read_sdc [file tail $sdc_file]" [list read_sdc $sdc_file]
+if {!$no_parasitics} {
+  set_propagated_clock [all_clocks]
+}
+
+# The lane's memories have a typical view only, so they carry twice the derate of the cells,
+# as in the lane's own constraints. The top's constraints have no memory to name.
+foreach memory {fakeram_256x64 fakeregfile_128x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$memory]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$memory]
+}
+
+# WHOLE DESIGN
+set fields {slew capacitance fanout input_pin net}
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields $fields -digits 1 > $out_dir/setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields $fields -digits 1 > $out_dir/hold.rpt
+
+set summary [checked "slack reports" {
+  report_wns -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -max -digits 1
+  report_wns -min -digits 1
+  report_tns -min -digits 1
+  report_worst_slack -min -digits 1
+}]
+if {![regexp {wns max (\S+)} $summary -> setup_wns]
+    || ![regexp {tns max (\S+)} $summary -> setup_tns]
+    || ![regexp {worst slack max (\S+)} $summary -> setup_worst]
+    || ![regexp {wns min (\S+)} $summary -> hold_wns]
+    || ![regexp {tns min (\S+)} $summary -> hold_tns]
+    || ![regexp {worst slack min (\S+)} $summary -> hold_worst]} {
+  stop "the slack reports could not be read"
+}
+
+# LANE BOUNDARY
+# Paths through the lanes' data pins, in each direction. The clock pins are left out
+# because they carry no data path.
+set lane_inputs {}
+set lane_outputs {}
+foreach pin [get_pins -quiet [lmap lane $lanes {string cat $lane /*}]] {
+  if {[get_full_name $pin] in [lmap lane $lanes {string cat $lane /clk}]} {
+    continue
+  }
+  if {[get_property $pin direction] eq "input"} {
+    lappend lane_inputs $pin
+  } else {
+    lappend lane_outputs $pin
+  }
+}
+if {![llength $lane_inputs] || ![llength $lane_outputs]} {
+  stop "no lane boundary pins found"
+}
+
+set boundary {}
+foreach direction {into out_of} pins [list $lane_inputs $lane_outputs] {
+  foreach side {max min} check {setup hold} {
+    report_checks -path_delay $side -through $pins -group_path_count 10 -format full_clock_expanded \
+      -fields $fields -digits 1 > $out_dir/boundary_${direction}_lanes_$check.rpt
+    set paths [find_timing_paths -path_delay $side -through $pins -group_path_count 1]
+    set worst ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set endpoint [get_full_name [get_property $path endpoint]]
+      }
+    }
+    if {$worst eq ""} {
+      lappend failures "no $check path found [string map {_ { }} $direction] the lanes"
+      set worst none
+      set endpoint none
+    }
+    if {$worst ne "none"} {
+      set worst [format %.1f $worst]
+    }
+    lappend boundary [format "%-8s lanes  %-5s worst slack %s ps at %s" [string map {_ { }} $direction] $check $worst $endpoint]
+  }
+}
+
+# CLOCK ARRIVAL
+# An ideal clock's arrival property still holds the delay of the untreed network, which
+# means nothing, so arrivals are only reported for propagated clocks.
+# Late arrival of the rising edge at the leaf pins on each lane's clk net, which after the
+# tree is the lane's own root buffer, and at every register clock pin inside the lane.
+proc arrival_summary {pins} {
+  set times {}
+  set missing 0
+  foreach pin $pins {
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time] && abs($time) < 1e9} {
+      lappend times $time
+    } else {
+      incr missing
+    }
+  }
+  set text [expr {$missing ? "  $missing pins without a rising arrival" : ""}]
+  if {![llength $times]} {
+    return "none$text"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [format "%4d pins  min %7.1f  mean %7.1f  max %7.1f ps%s" [llength $times] \
+    [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] $text]
+}
+
+set arrivals {}
+set top_registers {}
+set clock_lines {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+  set name [get_full_name $pin]
+  set lane [lindex [split $name /] 0]
+  if {$lane in $lanes && [string first / $name] > 0} {
+    dict lappend arrivals $lane $pin
+  } else {
+    lappend top_registers $pin
+  }
+}
+foreach lane $lanes {
+  if {![dict exists $arrivals $lane]} {
+    lappend failures "no register clock pins found in $lane"
+    continue
+  }
+  if {$no_parasitics} {
+    continue
+  }
+  set entry {}
+  foreach pin [get_pins -of_objects [get_nets $lane/clk]] {
+    if {![get_property $pin is_hierarchical] && [string match $lane/* [get_full_name $pin]]} {
+      lappend entry $pin
+    }
+  }
+  lappend clock_lines [format "%s clk entry    %s" $lane [arrival_summary $entry]]
+  lappend clock_lines [format "%s registers    %s" $lane [arrival_summary [dict get $arrivals $lane]]]
+}
+if {$no_parasitics} {
+  lappend clock_lines "clock arrival not reported, clocks are ideal"
+} else {
+  lappend clock_lines [format "top clk registers %s" [arrival_summary $top_registers]]
+}
+
+# VERDICT
+set lines [list \
+  "flat timing, corner $corner ($liberty_corner), mode $mode" \
+  "top netlist $top_netlist" \
+  "lane netlist $lane_netlist" \
+  [expr {$no_parasitics ? "parasitics none, clocks ideal" : "parasitics $top_spef and $lane_spef under each lane, clocks propagated"}] \
+  "setup WNS $setup_wns ps  TNS $setup_tns ps  worst slack $setup_worst ps" \
+  "hold  WNS $hold_wns ps  TNS $hold_tns ps  worst slack $hold_worst ps" \
+  {*}$boundary {*}$clock_lines]
+if {$setup_worst < 0} {
+  lappend failures "setup slack $setup_worst ps"
+}
+if {$hold_worst < 0} {
+  lappend failures "hold slack $hold_worst ps"
+}
+foreach failure $failures {
+  lappend lines "FAIL $failure"
+}
+lappend lines [expr {[llength $failures] ? "FLAT TIMING FAIL $corner $mode" : "FLAT TIMING PASS $corner $mode"}]
+
+set stream [open $out_dir/summary.txt w]
+puts $stream [join $lines \n]
+close $stream
+puts [join $lines \n]
+exit [expr {[llength $failures] ? 1 : 0}]
