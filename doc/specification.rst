@@ -505,7 +505,7 @@ and drop back into the band in the channel west of it.
 
 The stations by instance, their places on the measured floorplan, the route
 around the keep-out and the stage count check are in the Valongo-PIM bus plan
-(doc/bus_plan.rst). ``make bus-stages`` runs the count.
+``make bus-stages`` runs the count.
 
 Budgets
 -------
