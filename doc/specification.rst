@@ -504,7 +504,7 @@ wires to column 0 leave the band east of it, cross lane 1 or lane 5 on M6
 and drop back into the band in the channel west of it.
 
 The stations by instance, their places on the measured floorplan, the route
-around the keep-out and the stage count check are in the Valongo-PIM bus plan
+around the keep-out and the stage count check are in the Valongo-PIM bus plan.
 ``make bus-stages`` runs the count.
 
 Budgets
