@@ -7,12 +7,9 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # DETAILED ROUTE
-# Signals stay on M2 to M5, the lane's layers. Vias into pins are allowed on M2 to M3 only, so
-# the M4 memory pins and the M5 straps keep their own access.
+# Signals stay on M2 to M5, the lane's layers.
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer -clock M4-$top_signal_layer
 detailed_route \
-  -bottom_routing_layer $bottom_signal_layer \
-  -top_routing_layer $top_signal_layer \
   -output_drc $report_dir/5_2_detail_route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1

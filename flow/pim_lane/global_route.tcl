@@ -27,6 +27,25 @@ if {$overflow > 0} {
   puts "FAIL global route: overflow $overflow"
   exit 1
 }
+
+# REPAIR ON ROUTED WIRES
+# Global-route parasitics cost the multiply stage about 40 ps against the placement estimate.
+# Repair runs inside an incremental route, so that changed nets are routed again.
+set_dont_use $dont_use_cells
+read_constraints_after_tree global_routing
+global_route -start_incremental
+hold_scan_enable
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+release_scan_enable
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+tee -variable route_log [list global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_incremental.rpt]
+if {[regexp {GRT-0115|GRT-0116} $route_log]} {
+  puts "FAIL global route: congestion after the incremental route"
+  exit 1
+}
 write_guides $build_dir/5_1_global_route.guide
 
 # TIMING ON ROUTED WIRES
