@@ -45,5 +45,65 @@ early: pim_lane-gpl valongo_pim-synth
 	signoff run signoff/pim_lane.toml -j $(SIGNOFF_CORES) --early $(PIM_LANE_BUILD)/3_1_global_place.odb --out build/signoff/early_pim_lane
 	signoff run signoff/valongo_pim.toml -j $(SIGNOFF_CORES) --early $(VALONGO_PIM_BUILD)/1_synth.v --out build/signoff/early_valongo_pim
 
+# SCAN SHIFT
+# LEVEL picks one level (pim_lane or valongo_pim) and NETLIST its netlist. Without LEVEL both levels run on
+# build/<level>/final.v, and the top always takes its lanes from LANE_NETLIST.
+.PHONY: scan-shift
+LEVEL ?=
+NETLIST ?=
+LANE_NETLIST ?= build/pim_lane/final.v
+scan-shift:
+	for level in $(if $(LEVEL),$(LEVEL),pim_lane valongo_pim); do \
+	  LANE_NETLIST=$(LANE_NETLIST) PYTHON=$(PYTHON) scripts/scan_shift.sh $$level $(NETLIST) || exit 1; \
+	done
+
 clean:
 	rm -rf build/*
+
+# BUS STAGES AND FLAT TIMING
+BUS_TOP_NETLIST ?= build/valongo_pim/final.v
+BUS_LANE_NETLIST ?= build/pim_lane/final.v
+
+.PHONY: bus-stages flat-timing
+
+bus-stages:
+	$(PYTHON) scripts/bus_stages.py --top $(BUS_TOP_NETLIST) --lane $(BUS_LANE_NETLIST)
+
+# One OpenSTA session for each corner and mode. All four run before the target fails.
+FLAT_TOP_NETLIST ?= build/valongo_pim/final.v
+FLAT_LANE_NETLIST ?= build/pim_lane/final.v
+FLAT_TOP_SPEF ?= build/valongo_pim/final.spef
+FLAT_LANE_SPEF ?= build/pim_lane/final.spef
+FLAT_NO_PARASITICS ?= 0
+FLAT_TIMING_OUT ?= build/flat_timing
+
+flat-timing:
+	@status=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    out=$(FLAT_TIMING_OUT)/$${corner}_$${mode}; \
+	    mkdir -p $$out; \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$$out FLAT_NO_PARASITICS=$(FLAT_NO_PARASITICS) \
+	      FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	      FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+	      sta -no_init -exit scripts/flat_timing.tcl > $$out/sta.log 2>&1 || status=1; \
+	    grep -E '^(NOTE|ERROR|FAIL|FLAT TIMING|setup|hold|into|out of|u_lane|top reg|clock arr)' $$out/sta.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# FINAL TARGET CHECKS
+# The floorplan targets again on the routed databases, then the targets that need the routing, the clock
+# trees and the parasitics. Every check runs before the target fails.
+.PHONY: check-final ir-share
+
+check-final:
+	@status=0; \
+	LANE_DB=$(PIM_LANE_BUILD)/final.odb $(PIM_LANE_OPENROAD) $(PIM_LANE_FLOW)/check_targets.tcl || status=1; \
+	$(PIM_LANE_OPENROAD) $(PIM_LANE_FLOW)/check_final.tcl || status=1; \
+	(export CHECK_DB=$(VALONGO_PIM_BUILD)/final.odb && $(VALONGO_PIM_OPENROAD) $(VALONGO_PIM_FLOW)/check_targets.tcl) || status=1; \
+	($(VALONGO_PIM_OPENROAD) $(VALONGO_PIM_FLOW)/check_final.tcl) || status=1; \
+	exit $$status
+
+ir-share:
+	$(PYTHON) scripts/ir_share.py
