@@ -632,6 +632,35 @@ current crosses at most its own 72 x 96 um grid. For the analysis each
 ``fakeregfile_128x64`` draws 2.0 mW and each ``fakeram_256x64`` 2.5 mW,
 6.5 mW per lane and 52 mW for the 24 macros.
 
+The block is fed from the base die's micro-bumps, which land on the M9
+straps. The straps run north to south in pairs every 25 um, VDD at
+x = 8.74 + 25k um and VSS 3.2 um west of it. The bumps stand in rows 40 um
+apart, centred on the die. Along a row the two nets take every second strap
+pair in turn, and each row swaps the nets of the row below, so the array is
+a checkerboard in which no two bumps are closer than 40 um. That is the
+finest pitch that the 40 to 55 um micro-bumps of an HBM base die allow on
+this strap grid. A coarser array would leave each rail's current a longer
+path on the thin M9 straps, which carry most of the top's drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - pitch along a row
+     - 46.8 and 53.2 um, alternating
+   * - row pitch
+     - 40 um, seven rows from y = 23.64 um
+   * - pad
+     - 20 um, fed at three points 8 um apart along its strap
+   * - bumps
+     - 25 VDD and 24 VSS
+
+The rows continue over the keep-out, where the M8 and M9 straps cross the
+TSV field. The sign-off configuration lists every feed point as a power
+source, generated from the grid database.
+
 LVT cells are used first. SLVT is limited to 28% of the cells of each level.
 
 Size estimates
@@ -763,8 +792,8 @@ Scan
 The block has nine scan chains, with their pins on the south edge. Chains 0
 to 7 are on ``clk``, and chain j runs through lane j, which has one chain of
 its own. The top's core flops are spread evenly over these eight chains, so
-each holds about 2,100 lane flops and an eighth of the top, some 3,500
-flops. Chain 8 holds the ``hclk`` flops of the register slave and the
+each holds one lane's chain (about 2,700 flops) and an eighth of the top
+(about 1,470), some 4,150 flops in all. Chain 8 holds the ``hclk`` flops of the register slave and the
 crossings. No chain crosses between the clocks, so the relative phase of
 ``clk`` and ``hclk`` in shift does not matter.
 
@@ -772,4 +801,6 @@ crossings. No chain crosses between the clocks, so the relative phase of
 and selects the scan input of every flop. The clock gates take ``scan_en``
 as their test enable, so every flop shifts. The resets act through the data
 input of each flop, so they do not disturb a shift. A scan shift simulation
-runs through every chain.
+runs through every chain (``make scan-shift``). It reads each chain's length
+and inversion from the netlist, since every SDFH inverts and the parity
+follows the flop count.
