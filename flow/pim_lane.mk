@@ -143,3 +143,17 @@ $(PIM_LANE_BUILD)/views/pim_lane_insertion.txt: $(PIM_LANE_BUILD)/views/pim_lane
 	if [ "$(PIM_LANE_VIEW_STAGE)" = final ]; then \
 	  cp $(PIM_LANE_BUILD)/final.v $(PIM_LANE_BUILD)/final.spef $(PIM_LANE_BUILD)/views/ && \
 	  cp flow/constraints/pim_lane.sdc $(PIM_LANE_BUILD)/views/pim_lane.sdc; fi
+
+# GDS
+# The kit has no layout for the memories, so they stay empty cells under their LEF names.
+PIM_LANE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= /opt/eda/bin/python
+
+$(PIM_LANE_BUILD)/final.gds: $(PIM_LANE_BUILD)/final.odb flow/scripts/write_gds.py
+	$(PYTHON_EXE) flow/scripts/write_gds.py --def $(PIM_LANE_BUILD)/final.def \
+	  --tech $(PIM_LANE_PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(addprefix $(PIM_LANE_PLATFORM)/lef/, asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	    asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef) \
+	  --gds $(addprefix $(PIM_LANE_PLATFORM)/gds/, asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds) \
+	  --allow-empty 'fake.*' --top pim_lane --out $@ > $(PIM_LANE_BUILD)/logs/final_gds.log 2>&1 \
+	  || { tail -20 $(PIM_LANE_BUILD)/logs/final_gds.log; exit 1; }

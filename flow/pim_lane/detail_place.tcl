@@ -6,7 +6,6 @@ set_dont_use $dont_use_cells
 
 # REPAIR
 estimate_parasitics -placement
-buffer_ports
 set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap

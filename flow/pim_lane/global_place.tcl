@@ -12,6 +12,12 @@ repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
 # GLOBAL PLACEMENT
 global_placement -skip_io -density $place_density
 place_lane_pins
+
+# The port buffers go in before the second placement, so that they are spread under the bus strip's
+# density limit. Added after it, they were legalized into the first rows behind the pins at over
+# 95% and detailed routing could not clear the markers there.
+estimate_parasitics -placement
+buffer_ports
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAIN

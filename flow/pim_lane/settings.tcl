@@ -34,6 +34,9 @@ set core_margin 1.08
 set bus_pin_span 28.08
 set bus_pin_east_margin 1.164
 set bus_pin_patterns {bcast_* op_* drain_*}
+# Pins reach through the core margin to the first row. With the stock 37 nm pins the router
+# met each of them at the die edge and left about 3,000 end-of-line and short markers there.
+set pin_length 1.0
 set control_pin_patterns {clk rst_n lane_id* scan_*}
 
 # LAYERS
@@ -51,10 +54,11 @@ set south_strip 15.0
 set place_density 0.70
 # The bus registers, their input buffers and the drain register crowd the strip behind the bus
 # pins. Global placement packed it to over 90% and global routing overflowed there, so the strip
-# gets a partial blockage that holds cells to 55% of its area. It reaches 4 um west of the window.
+# gets a partial blockage that holds cells to 45% of its area, which leaves room for
+# the hold buffers that repair adds there later. It reaches 4 um west of the window.
 set bus_strip_height 14.0
 set bus_strip_reach 4.0
-set bus_strip_density 55
+set bus_strip_density 45
 # Repair splits the scan enable and other wide nets at this fanout.
 set max_fanout 24
 
@@ -108,7 +112,8 @@ proc bus_pin_window {} {
 # Pins go on twice: at the floorplan to fix the edges, and again after a first global
 # placement, so that their order within each window follows the cells.
 proc place_lane_pins {} {
-  global bus_pin_patterns control_pin_patterns
+  global bus_pin_patterns control_pin_patterns pin_length
+  set_pin_length -hor_length $pin_length -ver_length $pin_length
   lassign [bus_pin_window] window_left window_right
   set_io_pin_constraint -pin_names [get_ports $bus_pin_patterns] -region bottom:$window_left-$window_right
   set_io_pin_constraint -pin_names [get_ports $control_pin_patterns] -region top:*
