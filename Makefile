@@ -57,6 +57,12 @@ scan-shift:
 	  LANE_NETLIST=$(LANE_NETLIST) PYTHON=$(PYTHON) scripts/scan_shift.sh $$level $(NETLIST) || exit 1; \
 	done
 
+# SIGN-OFF
+# Every level to GDS, the sign-off command at both levels and the project's own checks. It takes hours and
+# runs outside CI, from a clean checkout.
+signoff:
+	scripts/signoff.sh
+
 clean:
 	rm -rf build/*
 

@@ -1,0 +1,87 @@
+Lane routing runs
+=================
+
+These runs take the lane from its repaired clock tree (``4_2_cts_repair``)
+through global and detailed routing. Timing is at SS and hold at FF, with
+global-route parasitics and the memories' typical view in both corners, so
+the figures are estimates until the extracted run below.
+
+Global route overflow at the bus pins
+-------------------------------------
+
+The first global route left 9,671 overflow, nearly all of it in the south
+20 um east of x = 50 um. Binned by 5 um, the router's congestion report
+and the cell density of the placed lane gave::
+
+   overflow (5 um bins)             cell density
+   y\x   55    60    65    70       y\x   55    60    65    70
+    10   52   253   856  1113        10   83%   93%   93%   90%
+     5  353  1120  1489  1177         5   96%  102%   94%   98%
+     0  461   919   840   403         0   79%   73%   81%   76%
+
+The lane as a whole was at 58%, but the strip behind the pins was packed
+to over 90%. Of the 1,914 hold buffers, 1,400 sat there, on the bus input
+paths. The inputs had a minimum delay of 0 ps from the mean clock arrival,
+so every input to a register behind a late gated clock needed 20 to 40 ps.
+
+We made three changes:
+
+* The bus inputs get a minimum delay of 25 ps. They come straight from the
+  column station registers, whose clock-to-output at FF is about 30 ps
+  (``DFFHQNx1``, 28 to 35 ps over the table's loads). Flat timing holds the
+  top to it. Hold buffers fell from 1,914 to 867.
+* ``lane_id`` is registered once in the lane. It is a strap, but it carried
+  the 350 ps bus budget into the LOAD beat select, and its paths were the
+  worst after the tree (-3.5 ps, -74.8 ps on the congested route).
+* A partial placement blockage holds the strip behind the window (14 um
+  tall, from 4 um west of the window to the east edge) to 55% of its area.
+  An experiment with routability-driven placement alone left 504 overflow
+  after three passes; the blockage left 5, and 0 in the stage's ten passes.
+
+Detailed route at the pins
+--------------------------
+
+With the route clean, detailed routing stalled at the pins:
+
+====================  ======  ======  ======  ======  ======  ======
+iteration             0       1       2       3       5       9
+====================  ======  ======  ======  ======  ======  ======
+markers               9,947   4,507   4,400   3,504   3,383   3,171
+====================  ======  ======  ======  ======  ======  ======
+
+About five minutes an iteration on eight threads. The report at iteration
+10 placed all 2,846 markers in y = 0 to 5.3 um between x = 50 and 75 um,
+on M2 to M5 (1,213 end-of-line keep-out, 785 shorts, 300 spacing). Those
+first 16 rows held 641 of the 662 port buffers, placed by ``buffer_ports``
+after global placement and legalized against their pins at 96 to 98%.
+
+We stopped the run, made the pins 1 um long so that they reach the first
+row, put ``buffer_ports`` ahead of the timing-driven global placement so
+that the buffers are spread under the strip's limit, and lowered the limit
+to 45% to leave room for the hold buffers that come later. The first rows
+then held 30 to 62%, and the markers fell quickly:
+
+====================  ======  ======  ======  ======
+iteration             0       1       2       3
+====================  ======  ======  ======  ======
+markers               6,859   1,345   1,057   301
+====================  ======  ======  ======  ======
+
+The 1 um pins alone, without the other two changes, gave 10,039, 3,834
+and 3,696 in the first three iterations, so the buffers were the cause.
+
+Repair on routed wires
+----------------------
+
+Global-route parasitics cost the multiply stage (E2 to E3, the gradient
+register's fanout to all six columns) about 40 ps against the placement
+estimate: -37.3 ps WNS and -901 ps TNS with ``scan_en`` held low. Setup and
+hold repair inside an incremental global route brought it to +2.4 ps, with
+70 cells swapped to LVT, 16 sized up and 22 hold buffers. The stage now
+does this on every run.
+
+Until this run the flow repaired and reported setup with ``scan_en`` free,
+so the scan enable's 350 ps input budget at 1.111 ns set the worst path
+(-82 ps before repair). Setup is now repaired and reported with
+``scan_en`` held low, as functional sign-off holds it, and hold with it
+free, so that the shift paths into SI keep their repair.
