@@ -5,8 +5,9 @@ read_lane_corners $build_dir/5_2_detail_route.odb
 set_dont_use $dont_use_cells
 
 # FILL
-# Filler cells go in after routing; they have no pins, so the wires stay as they are.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Filler cells of both Vt go in after routing, since rows take the implant of their neighbours.
+# They have no pins, so the wires stay as they are.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 

@@ -23,6 +23,16 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAIN
 stitch_scan_chains [list [dict create in scan_in out scan_out enable scan_en flops {}]]
 
+# The chain's ports are joined after buffer_ports, so they get their buffers here. Without one,
+# scan_in reached the first SI straight from the pin and missed hold at SS by 6 ps.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach port {scan_in scan_out} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]] \
+    -location $location -buffer_name ${port}_buffer
+}
+
 # Placement buffers and ties join the supply nets
 global_connect
 
