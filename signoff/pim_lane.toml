@@ -29,6 +29,12 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into one chain after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["op_group[3]"]
+reason = "the command bus carries a 4-bit group index for every COLUMNS setting; with six columns there are six groups and bit 3 is always 0"
+
 # PORT BUDGETS
 # The bus inputs change no earlier than 25 ps after the mean clock arrival, the column station register's
 # clock-to-output at FF. Flat timing holds the top to it.
@@ -45,6 +51,14 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.350]
 output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["bcast_*", "op_*"]
+modes = ["shift"]
+input_ns = [0.025, 2.0]
+output_pct = [0, 20]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

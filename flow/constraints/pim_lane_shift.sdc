@@ -26,10 +26,15 @@ set_load 4 [all_outputs]
 set_case_analysis 1 [get_ports scan_en]
 
 # PORTS
-# Every port has 20% of the shift period outside the lane, from the mean clock arrival.
-set data_inputs [get_ports {bcast_* op_* rst_n lane_id[*] scan_in}]
+# Every port has 20% of the shift period outside the lane, from the mean clock arrival. The bus inputs
+# come from the column station registers in shift as well, so they keep the 25 ps minimum of the
+# functional mode.
+set bus_inputs [get_ports {bcast_* op_*}]
+set control_inputs [get_ports {rst_n lane_id[*] scan_in}]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 2000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -max 2000 $bus_inputs
+set_input_delay {*}$outside -min 25 $bus_inputs
+set_input_delay {*}$outside -max 2000 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
