@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 
-read_lane_corners $build_dir/5_2_detail_route.odb
+read_lane_corners $build_dir/5_3_eco.odb
 set_dont_use $dont_use_cells
 
 # FILL
