@@ -160,3 +160,8 @@ $(PIM_LANE_BUILD)/final.gds: $(PIM_LANE_BUILD)/final.odb flow/scripts/write_gds.
 	  --gds $(addprefix $(PIM_LANE_PLATFORM)/gds/, asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds) \
 	  --allow-empty 'fake.*' --top pim_lane --out $@ > $(PIM_LANE_BUILD)/logs/final_gds.log 2>&1 \
 	  || { tail -20 $(PIM_LANE_BUILD)/logs/final_gds.log; exit 1; }
+
+# PICTURE
+.PHONY: pim_lane-image
+pim_lane-image: $(PIM_LANE_BUILD)/final.odb
+	$(PIM_LANE_OPENROAD) $(PIM_LANE_FLOW)/image.tcl
