@@ -116,10 +116,15 @@ pim_lane-gds: $(PIM_LANE_BUILD)/final.gds
 
 $(eval $(call pim_lane_stamp,detail_route,$(PIM_LANE_BUILD)/5_1_global_route.odb $(PIM_LANE_FLOW)/detail_route.tcl $(PIM_LANE_TREE_SCRIPTS)))
 # The ECO sizes cells on the extracted route for the last few picoseconds and routes the touched nets again.
-$(eval $(call pim_lane_stamp,eco,$(PIM_LANE_BUILD)/5_2_detail_route.odb $(PIM_LANE_FLOW)/eco.tcl $(PIM_LANE_TREE_SCRIPTS)))
+$(eval $(call pim_lane_stamp,extract,$(PIM_LANE_BUILD)/5_2_detail_route.odb $(PIM_LANE_FLOW)/extract.tcl $(PIM_LANE_SETTINGS)))
+$(eval $(call pim_lane_stamp,eco,$(PIM_LANE_BUILD)/5_2_detail_route.odb $(PIM_LANE_BUILD)/5_2_detail_route.spef $(PIM_LANE_FLOW)/eco.tcl $(PIM_LANE_TREE_SCRIPTS)))
 $(eval $(call pim_lane_stamp,final,$(PIM_LANE_BUILD)/5_3_eco.odb $(PIM_LANE_FLOW)/final.tcl $(PIM_LANE_TREE_SCRIPTS)))
 
 $(eval $(call pim_lane_stage,detail_route,5_2_detail_route,detail_route))
+$(PIM_LANE_BUILD)/5_2_detail_route.spef: $(PIM_LANE_BUILD)/stamps/extract.sha1
+	$(PIM_LANE_OPENROAD) $(PIM_LANE_FLOW)/extract.tcl > $(PIM_LANE_BUILD)/logs/5_2_extract.log 2>&1 \
+	  || { tail -20 $(PIM_LANE_BUILD)/logs/5_2_extract.log; exit 1; }
+
 $(eval $(call pim_lane_stage,eco,5_3_eco,eco))
 $(eval $(call pim_lane_stage,final,final,final))
 

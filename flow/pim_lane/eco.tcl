@@ -8,9 +8,7 @@ set report_dir $build_dir/reports
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer -clock M4-$top_signal_layer
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_detail_route.spef
+# The route's own extraction, written by extract.tcl in a session of its own.
 read_spef -corner slow $build_dir/5_2_detail_route.spef
 read_spef -corner fast $build_dir/5_2_detail_route.spef
 set_propagated_clock [all_clocks]
