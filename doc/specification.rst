@@ -577,6 +577,14 @@ The lane port budget gives the top 350 ps on each side for the station
 register, the wire across the gap and the lane pin, and the lane the other
 728 ps. It is rebudgeted once from flat timing.
 
+The bus inputs of the lane (``bcast_*`` and ``op_*``) also have a minimum
+delay of 25 ps from the mean clock arrival, in both modes. They come straight
+from the column station registers, whose clock-to-output at FF is about
+30 ps, so the top gives this without delay cells. With a minimum of 0 ps the
+lane needed about 1,400 hold buffers on these inputs, which crowded the rows
+behind the bus pins until the route failed there. ``lane_id`` is a strap and
+is registered once inside the lane.
+
 FIFOs and credits
 ~~~~~~~~~~~~~~~~~
 
