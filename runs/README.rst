@@ -4,8 +4,10 @@ Runs
 One row for each run that decided something. Timing is at SS (0.63 V,
 100 C) with placement parasitics and ideal clocks, and rests on the kit's
 typical-only SRAM views and, at the top, on the lane's interim views from
-its placed database, so every figure here is an estimate. No run has been
-routed in detail, so there is no DRC count to give. Hold is at SS unless
+its placed database, so every figure here is an estimate, except the lane's
+sign-off run, which is extracted (its memory timing is still typical-only).
+The lane's routed runs ended with 0 router markers and its sign-off run found
+no DRC or LVS fault. Hold is at SS unless
 marked FF.
 
 =====================================  ==========  ========  ========  =========  ==========  ========  =========================
@@ -24,6 +26,12 @@ top, CI run at 37551e4                 placed      -12.5     -12.7     +18.1    
 lane, clock tree                       cts         -82.3     -5,275    -21.3 FF   4,153       19,967    pim_lane/README.rst
 lane, repair after the tree            cts         -3.5      -5.2      +8.3 FF    4,294       21,883    pim_lane/README.rst
 lane, global route (overflow 9,671)    grt         -74.8     -2,701    +3.8 FF    not taken   21,883    pim_lane/README.rst
+lane, bus strip 55%, 25 ps input min   grt         -40.6     -10,637   +5.3 FF    not taken   21,162    pim_lane/route.rst
+lane, repair on global-route wires     grt         +4.4      0         +8.6 FF    not taken   21,186    pim_lane/route.rst
+lane, detailed route (stopped, 3,171)  drt         not taken not taken not taken  not taken   21,186    pim_lane/route.rst
+lane, port buffers spread, 45%        drt         -0.3      -0.3      +7.3 FF    4,228       21,244    pim_lane/route.rst
+lane, Vt-swap ECO, sign-off at 482b209 signed off  +17.8     0         +7.1 SS    4,228       20,213    pim_lane/signoff_482b209.txt
+top, first clock tree (lane views from an early lane)  cts  -135.4  -3,468  -59.8 FF  not taken  69,614  none (open)
 =====================================  ==========  ========  ========  =========  ==========  ========  =========================
 
 Cells are the placed instance count for the lane (taps, buffers and macros

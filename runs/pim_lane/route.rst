@@ -85,3 +85,47 @@ so the scan enable's 350 ps input budget at 1.111 ns set the worst path
 (-82 ps before repair). Setup is now repaired and reported with
 ``scan_en`` held low, as functional sign-off holds it, and hold with it
 free, so that the shift paths into SI keep their repair.
+
+The route converged to 0 markers after 31 iterations (about 19 minutes on
+ten threads). On the extracted route one endpoint missed setup by 0.3 ps
+(``acc_address_e0[0]`` through the operand select's BUFx2 fanout tree to
+``operand_e1[10]``), and hold was +7.3 ps.
+
+ECO on the routed lane
+----------------------
+
+``eco.tcl`` reads the routed database and its own extraction, and swaps
+RVT cells on the paths within 3 ps of failing to their LVT twins, which
+have the same outline and pins, so no wire moves. One round swapped ten
+cells and gave +17.8 ps. Two first attempts failed: a detailed route of the
+touched nets on the routed database ended in a segmentation fault, and
+``repair_timing`` limited to Vt swaps crashed in the same way, so the swap
+is done by the script itself. A third attempt extracted parasitics in the
+ECO session and saved that database, which lost the router's patches:
+sign-off then found 7,992 min-area and 1,773 corner-spacing markers and five
+wires missing from the GDS. Extraction now runs in its own session
+(``extract.tcl``).
+
+Sign-off
+--------
+
+``signoff run signoff/pim_lane.toml`` gives SIGNOFF PASS at 482b209
+(``signoff_482b209.txt``):
+
+==================  ==========  =========
+figure              value       note
+==================  ==========  =========
+setup, func SS      +17.8 ps
+hold, func SS       +7.1 ps     worst of every mode and corner
+clock latency SS    200 ps      with the port's driver
+clock skew          26 ps
+utilization         57.8%       target 54 +/- 4
+IR drop             0.315%      limit 0.5%
+power               35.1 mW     26.1 mW memories (estimate)
+==================  ==========  =========
+
+A run on the route before the scan port buffers had failed on hold at SS
+(-6.0 ps, ``scan_in`` straight to the first SI), hold in shift mode
+(-19.2 ps, the bus inputs still had a 0 ps minimum there), missing port
+buffers on ``scan_in`` and ``scan_out`` and an unread ``op_group[3]``. Each
+was fixed in the flow or the constraints and the lane rebuilt.
