@@ -10,29 +10,29 @@ The lane's routed runs ended with 0 router markers and its sign-off run found
 no DRC or LVS fault. Hold is at SS unless
 marked FF.
 
-=====================================  ==========  ========  ========  =========  ==========  ========  =========================
-run                                    stage       WNS (ps)  TNS (ps)  hold (ps)  area (um2)  cells     record
-=====================================  ==========  ========  ========  =========  ==========  ========  =========================
-lane, COLUMNS 4, first placement       placed      -4.5      -4.5      +21.3      3,096       14,102    pim_lane/README.rst
-lane, COLUMNS 4, fanout 24 for SE      placed      -4.7      -53.4     +21.1      3,095       14,278    pim_lane/README.rst
-lane, COLUMNS 6                        placed      -7.2      -35.3     +22.5      4,058       19,579    pim_lane/README.rst
-top, scratch lane, ripple counters     placed      -368.6    -5,643    +16.4      not taken   33,758    valongo_pim/README.rst
-top, scratch lane, no adder map        placed      -7.2      -7.2      +17.0      not taken   33,490    valongo_pim/README.rst
-top, scratch lane, band fence          placed      +2.8      0         +18.0      not taken   33,490    valongo_pim/README.rst
-top, scratch lane, stations anchored   placed      +1.8      0         +18.1      not taken   33,490    valongo_pim/README.rst
-top, interim lane views, COLUMNS 6     placed      +0.5      0         +18.0      not taken   33,612    valongo_pim/README.rst
-lane, CI run at 37551e4                placed      -5.3      -11.4     +22.3      4,059       19,358    ci_37551e4.rst
-top, CI run at 37551e4                 placed      -12.5     -12.7     +18.1      not taken   33,620    ci_37551e4.rst
-lane, clock tree                       cts         -82.3     -5,275    -21.3 FF   4,153       19,967    pim_lane/README.rst
-lane, repair after the tree            cts         -3.5      -5.2      +8.3 FF    4,294       21,883    pim_lane/README.rst
-lane, global route (overflow 9,671)    grt         -74.8     -2,701    +3.8 FF    not taken   21,883    pim_lane/README.rst
-lane, bus strip 55%, 25 ps input min   grt         -40.6     -10,637   +5.3 FF    not taken   21,162    pim_lane/route.rst
-lane, repair on global-route wires     grt         +4.4      0         +8.6 FF    not taken   21,186    pim_lane/route.rst
-lane, detailed route (stopped, 3,171)  drt         not taken not taken not taken  not taken   21,186    pim_lane/route.rst
-lane, port buffers spread, 45%        drt         -0.3      -0.3      +7.3 FF    4,228       21,244    pim_lane/route.rst
-lane, Vt-swap ECO, sign-off at 482b209 signed off  +17.8     0         +7.1 SS    4,228       20,213    pim_lane/signoff_482b209.txt
-top, first clock tree (lane views from an early lane)  cts  -135.4  -3,468  -59.8 FF  not taken  69,614  none (open)
-=====================================  ==========  ========  ========  =========  ==========  ========  =========================
+====================================  ==========  ========  ========  =========  ==========  ======  ============================
+run                                   stage       WNS (ps)  TNS (ps)  hold (ps)  area (um2)  cells   record
+====================================  ==========  ========  ========  =========  ==========  ======  ============================
+lane, COLUMNS 4, first placement      placed      -4.5      -4.5      +21.3      3,096       14,102  pim_lane/README.rst
+lane, COLUMNS 4, fanout 24 for SE     placed      -4.7      -53.4     +21.1      3,095       14,278  pim_lane/README.rst
+lane, COLUMNS 6                       placed      -7.2      -35.3     +22.5      4,058       19,579  pim_lane/README.rst
+top, scratch lane, ripple counters    placed      -368.6    -5,643    +16.4      not taken   33,758  valongo_pim/README.rst
+top, scratch lane, no adder map       placed      -7.2      -7.2      +17.0      not taken   33,490  valongo_pim/README.rst
+top, scratch lane, band fence         placed      +2.8      0         +18.0      not taken   33,490  valongo_pim/README.rst
+top, scratch lane, stations anchored  placed      +1.8      0         +18.1      not taken   33,490  valongo_pim/README.rst
+top, interim lane views, COLUMNS 6    placed      +0.5      0         +18.0      not taken   33,612  valongo_pim/README.rst
+lane, CI run at 37551e4               placed      -5.3      -11.4     +22.3      4,059       19,358  ci_37551e4.rst
+top, CI run at 37551e4                placed      -12.5     -12.7     +18.1      not taken   33,620  ci_37551e4.rst
+lane, clock tree                      cts         -82.3     -5,275    -21.3 FF   4,153       19,967  pim_lane/README.rst
+lane, repair after the tree           cts         -3.5      -5.2      +8.3 FF    4,294       21,883  pim_lane/README.rst
+lane, global route (overflow 9,671)   grt         -74.8     -2,701    +3.8 FF    not taken   21,883  pim_lane/README.rst
+lane, bus strip 55%, 25 ps input min  grt         -40.6     -10,637   +5.3 FF    not taken   21,162  pim_lane/route.rst
+lane, repair on global-route wires    grt         +4.4      0         +8.6 FF    not taken   21,186  pim_lane/route.rst
+lane, detailed route, stopped         drt         n/a       n/a       n/a        not taken   21,186  pim_lane/route.rst
+lane, port buffers spread, 45%        drt         -0.3      -0.3      +7.3 FF    4,228       21,244  pim_lane/route.rst
+lane, Vt-swap ECO, sign-off           signed off  +17.8     0         +7.1 SS    4,228       20,213  pim_lane/signoff_482b209.txt
+top, first clock tree                 cts         -135.4    -3,468    -59.8 FF   not taken   69,614  none (open)
+====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros
 included) and the synthesized standard cells for the top (lanes excluded).
