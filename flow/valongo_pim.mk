@@ -61,6 +61,58 @@ $(eval $(call valongo_pim_stage,3_2_scan_chains,scan_chains,$(VALONGO_PIM_BUILD)
 $(eval $(call valongo_pim_stage,3_3_resize,resize,$(VALONGO_PIM_BUILD)/3_2_scan_chains.odb))
 $(eval $(call valongo_pim_stage,3_4_detail_place,detail_place,$(VALONGO_PIM_BUILD)/3_3_resize.odb))
 
+# CLOCK TREE TO FINAL
+# These stages load both corners, so they also follow the fast view and the lane's insertion delay.
+VALONGO_PIM_TREE_FILES = $(VALONGO_PIM_FLOW)/stage_report.tcl $(VALONGO_PIM_LANE_VIEWS)/pim_lane_fast.lib \
+  $(VALONGO_PIM_LANE_VIEWS)/pim_lane_insertion.txt
+VALONGO_PIM_LANE_GDS ?= $(VALONGO_PIM_ROOT)/build/pim_lane/final.gds
+VALONGO_PIM_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+.PHONY: valongo_pim-cts valongo_pim-grt valongo_pim-route valongo_pim-final
+
+valongo_pim-cts: $(VALONGO_PIM_BUILD)/4_2_cts_repair.odb
+valongo_pim-grt: $(VALONGO_PIM_BUILD)/5_1_global_route.odb
+valongo_pim-route: $(VALONGO_PIM_BUILD)/5_3_fill.odb
+valongo_pim-final: $(VALONGO_PIM_BUILD)/final.odb $(VALONGO_PIM_BUILD)/final.gds
+
+$(eval $(call valongo_pim_stage,4_1_cts,cts,$(VALONGO_PIM_BUILD)/3_4_detail_place.odb $(VALONGO_PIM_TREE_FILES)))
+$(eval $(call valongo_pim_stage,4_2_cts_repair,cts_repair,$(VALONGO_PIM_BUILD)/4_1_cts.odb $(VALONGO_PIM_TREE_FILES)))
+$(eval $(call valongo_pim_stage,5_1_global_route,global_route,$(VALONGO_PIM_BUILD)/4_2_cts_repair.odb $(VALONGO_PIM_TREE_FILES)))
+$(eval $(call valongo_pim_stage,5_2_detail_route,detail_route,$(VALONGO_PIM_BUILD)/5_1_global_route.odb $(VALONGO_PIM_TREE_FILES)))
+$(eval $(call valongo_pim_stage,5_3_fill,fill,$(VALONGO_PIM_BUILD)/5_2_detail_route.odb))
+
+# The final stage writes the database, DEF, netlist, SDC and SPEF together.
+$(VALONGO_PIM_BUILD)/final.stamp: $(VALONGO_PIM_BUILD)/5_3_fill.odb $(VALONGO_PIM_FLOW)/final.tcl $(VALONGO_PIM_COMMON) \
+  $(VALONGO_PIM_TREE_FILES) valongo_pim-force
+	$(valongo_pim_stamp)
+
+$(VALONGO_PIM_BUILD)/final.odb: $(VALONGO_PIM_BUILD)/final.stamp
+	$(VALONGO_PIM_OPENROAD) $(VALONGO_PIM_FLOW)/final.tcl > $(VALONGO_PIM_BUILD)/logs/6_final.log 2>&1 \
+	  || (tail -20 $(VALONGO_PIM_BUILD)/logs/6_final.log; false)
+
+$(VALONGO_PIM_BUILD)/final.def $(VALONGO_PIM_BUILD)/final.v $(VALONGO_PIM_BUILD)/final.sdc $(VALONGO_PIM_BUILD)/final.spef: \
+  $(VALONGO_PIM_BUILD)/final.odb
+	test -f $@
+
+# GDS
+# The lane's GDS holds its memories as empty cells, because the kit has no layout for them.
+$(VALONGO_PIM_BUILD)/final.gds: $(VALONGO_PIM_BUILD)/final.def $(VALONGO_PIM_ROOT)/flow/scripts/write_gds.py \
+  $(VALONGO_PIM_LANE_GDS) $(VALONGO_PIM_LANE_VIEWS)/pim_lane.lef
+	$(PYTHON_EXE) $(VALONGO_PIM_ROOT)/flow/scripts/write_gds.py --def $(VALONGO_PIM_BUILD)/final.def \
+	  --tech $(VALONGO_PIM_PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(addprefix $(VALONGO_PIM_PLATFORM)/lef/, asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	    asap7sc7p5t_28_R_1x_220121a.lef) $(VALONGO_PIM_LANE_VIEWS)/pim_lane.lef \
+	  --gds $(addprefix $(VALONGO_PIM_PLATFORM)/gds/, asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds) \
+	    $(VALONGO_PIM_LANE_GDS) \
+	  --allow-empty 'fake.*' --top valongo_pim --out $@ > $(VALONGO_PIM_BUILD)/logs/6_gds.log 2>&1 \
+	  || (tail -20 $(VALONGO_PIM_BUILD)/logs/6_gds.log; false)
+
+# BUMPS
+# Power sources for sign-off, one feed point list a net, from the M9 straps of the grid.
+.PHONY: valongo_pim-bumps
+valongo_pim-bumps: $(VALONGO_PIM_BUILD)/2_3_pdn.odb $(VALONGO_PIM_FLOW)/bumps.tcl
+	$(VALONGO_PIM_OPENROAD) $(VALONGO_PIM_FLOW)/bumps.tcl
+
 # CHECKS AND PICTURE
 valongo_pim-check: $(VALONGO_PIM_BUILD)/3_4_detail_place.odb
 	$(VALONGO_PIM_OPENROAD) $(VALONGO_PIM_FLOW)/check_targets.tcl
@@ -69,6 +121,7 @@ valongo_pim-image: $(VALONGO_PIM_BUILD)/3_4_detail_place.odb
 	$(VALONGO_PIM_OPENROAD) $(VALONGO_PIM_FLOW)/image.tcl
 
 valongo_pim-clean:
-	rm -rf $(VALONGO_PIM_BUILD)/orfs $(VALONGO_PIM_BUILD)/*.odb $(VALONGO_PIM_BUILD)/*.stamp $(VALONGO_PIM_BUILD)/1_synth.v
+	rm -rf $(VALONGO_PIM_BUILD)/orfs $(VALONGO_PIM_BUILD)/*.odb $(VALONGO_PIM_BUILD)/*.stamp $(VALONGO_PIM_BUILD)/1_synth.v \
+	  $(VALONGO_PIM_BUILD)/final.*
 
 valongo_pim-force:

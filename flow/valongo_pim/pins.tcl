@@ -54,7 +54,9 @@ foreach inst [$block getInsts] {
   regexp {(\d+)\D*$} [$inst getName] -> index
   set lane_pin [[$inst findITerm scan_in] getBBox]
   set x [expr {[$lane_pin xMin] / double($dbu)}]
-  if {$index < 4} { set x [expr {$x + 4.0}] }
+  # Lanes k and k + 4 share a column, so the north lane's chain pins step 4 um west. East of the
+  # pin would put lane 3's chain outside the die.
+  if {$index < 4} { set x [expr {$x - 4.0}] }
   place_edge [list "scan_in\[$index\]" "scan_out\[$index\]"] south $x [expr {$x + 1.0}]
 }
 

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+
+read_top_corners $build/5_1_global_route.odb
+set_top_rc
+set report_dir $build/reports
+file mkdir $report_dir
+
+# DETAILED ROUTE
+# The router follows the guides that global routing left in the database, on M2 to M7.
+tee -variable route_log [list detailed_route \
+  -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $report_dir/5_2_detail_route_drc.rpt \
+  -drc_report_iter_step 10 -verbose 1]
+set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_log]
+if {![llength $counts]} {
+  puts "FAIL detailed route: no violation count in the router's log"
+  exit 1
+}
+set violations [lindex $counts end]
+set routed [design_is_routed]
+
+# The database is written before extraction, which drops the router's patches. A failed route is
+# kept under its own name for inspection.
+if {$violations > 0 || !$routed} {
+  write_db $build/5_2_detail_route.failed.odb
+} else {
+  write_db $build/5_2_detail_route.odb
+}
+
+# TIMING ON EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_constraints_after_tree none
+report_stage 5_2_detail_route [dict create router_violations $violations]
+if {$violations > 0 || !$routed} {
+  puts "FAIL detailed route: $violations violations, every net routed: $routed"
+  exit 1
+}

@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+
+read_top_corners $build/4_2_cts_repair.odb
+set_top_rc
+restrict_cells
+read_constraints_after_tree
+set report_dir $build/reports
+file mkdir $report_dir
+
+# LAYERS
+# Signals route on M2 to M7 and the clock on M4 to M7. Over the lanes only M6 and M7 are free,
+# and M8 and M9 carry supply alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+# The stage stops on any overflow left after the congestion passes.
+pin_access
+tee -variable route_log [list global_route -congestion_report_file $report_dir/5_1_global_route_congestion.rpt \
+  -congestion_iterations 30 -allow_congestion -verbose]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+  puts "FAIL global route: no overflow total in the router's report"
+  exit 1
+}
+puts "Global route overflow $overflow"
+if {$overflow > 0} {
+  puts "FAIL global route: overflow $overflow"
+  exit 1
+}
+
+# REPAIR ON ROUTED WIRES
+# Nets that repair changes are routed again incrementally, and legalization moves only new cells.
+estimate_parasitics -global_routing
+set_max_fanout 24 [current_design]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+scan_enable 1
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+scan_enable 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion_timing.rpt
+global_connect
+check_placement -verbose
+write_guides $build/5_1_global_route.guide
+
+# TIMING ON ROUTED WIRES
+read_constraints_after_tree global_routing
+report_stage 5_1_global_route [dict create overflow $overflow]
+
+write_db $build/5_1_global_route.odb
