@@ -129,3 +129,15 @@ A run on the route before the scan port buffers had failed on hold at SS
 (-19.2 ps, the bus inputs still had a 0 ps minimum there), missing port
 buffers on ``scan_in`` and ``scan_out`` and an unread ``op_group[3]``. Each
 was fixed in the flow or the constraints and the lane rebuilt.
+
+The project's own checks on the routed lane at the same commit all pass::
+
+   SCAN PASS chain 0: length 2676, not inverting, 8158 bits compared on clk
+   PASS slvt_share: 0.0% SLVT of 20213 cells (at most 28%), LVT 5867, RVT 14346
+   PASS insertion_ss: mean 173.2, earliest 138.1, latest 203.1 ps at SS, RC from final.spef
+   PASS insertion_ff: mean 108.7, earliest 87.9, latest 127.0 ps at FF, RC from final.spef
+   PASS utilization: 57.8% of 7366.7 um2 core (target 54 +/- 4)
+   PASS bus_window: 662 bus pin centres from x = 46.989 to 74.997 um on the south edge
+
+The insertion here leaves out the clock port's driver, as the timing views
+do; sign-off's 200 ps includes it.
