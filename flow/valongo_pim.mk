@@ -10,7 +10,8 @@ VALONGO_PIM_RTL ?= $(addprefix $(VALONGO_PIM_ROOT)/rtl/, pim_pkg.sv valongo_pim.
   pim_drain_station.sv pim_merge_fifo.sv pim_wr_skid.sv pim_regs.sv pim_ahb_slave.sv pim_status.sv \
   pim_sync.sv pim_clock_gate.sv)
 VALONGO_PIM_LANE_FILES = $(VALONGO_PIM_LANE_VIEWS)/pim_lane.lef $(VALONGO_PIM_LANE_VIEWS)/pim_lane_slow.lib
-VALONGO_PIM_COMMON = $(VALONGO_PIM_FLOW)/session.tcl $(VALONGO_PIM_ROOT)/flow/constraints/valongo_pim.sdc $(VALONGO_PIM_LANE_FILES)
+VALONGO_PIM_COMMON = $(VALONGO_PIM_FLOW)/session.tcl $(VALONGO_PIM_ROOT)/flow/constraints/valongo_pim.sdc $(VALONGO_PIM_LANE_FILES) \
+  $(VALONGO_PIM_LANE_VIEWS)/pim_lane_insertion.txt
 VALONGO_PIM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 VALONGO_PIM_OPENROAD = cd $(VALONGO_PIM_ROOT) && BUILD_DIR=$(VALONGO_PIM_BUILD) LANE_VIEWS=$(VALONGO_PIM_LANE_VIEWS) openroad -no_init -exit
 

@@ -20,12 +20,12 @@ if {![llength $counts]} {
 set violations [lindex $counts end]
 set routed [design_is_routed]
 
-# The database is written before extraction, which drops the router's patches. A failed route is
-# kept under its own name for inspection.
-if {$violations > 0 || !$routed} {
-  write_db $build/5_2_detail_route.failed.odb
-} else {
-  write_db $build/5_2_detail_route.odb
+# The database is written before extraction, which drops the router's patches. A route with
+# violations left goes on to fill and GDS, so that sign-off can list them, but every net must be routed.
+write_db $build/5_2_detail_route.odb
+if {!$routed} {
+  puts "FAIL detailed route: not every net is routed"
+  exit 1
 }
 
 # TIMING ON EXTRACTED WIRES
@@ -33,7 +33,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 read_constraints_after_tree none
 report_stage 5_2_detail_route [dict create router_violations $violations]
-if {$violations > 0 || !$routed} {
-  puts "FAIL detailed route: $violations violations, every net routed: $routed"
-  exit 1
+if {$violations > 0} {
+  puts "OPEN detailed route: $violations violations left for sign-off's drc"
 }

@@ -14,13 +14,17 @@ set die [$block getDieArea]
 # only. The fence is removed afterwards so that repair buffers and legalization are free.
 set band_south 0
 set band_north [$die yMax]
+set north_strip 0
+set south_strip [$die yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "pim_lane"} continue
   set box [$inst getBBox]
   if {[$box yMin] > [$die yMax] / 2} {
     set band_north [expr {min($band_north, [$box yMin])}]
+    set north_strip [expr {max($north_strip, [$box yMax])}]
   } else {
     set band_south [expr {max($band_south, [$box yMax])}]
+    set south_strip [expr {min($south_strip, [$box yMin])}]
   }
 }
 # COLUMN STATIONS
@@ -65,33 +69,132 @@ foreach inst [$block getInsts] {
   puts "column $column: [llength $cells] station cells under x [expr {$west / double($dbu)}] to [expr {$east / double($dbu)}]"
 }
 
+# The fanin logic of an anchored station register belongs with it, so the registers' input pins are
+# gathered whether or not the register itself is held. The band is cut in two at the keep-out. Column 0's
+# stations and their logic stay west of it and everything else east, so that only column 0's own bus
+# crosses the keep-out.
 set band_units {^(u_dispatch_fifo|u_root_station|u_sequencer|u_beat_queue|u_reset_pipe|u_merge_fifo|g_column\\?\[[0-9]\\?\]\.u_station|g_drain\\?\[[0-9]\\?\]\.u_drain_station)\.}
-set members [dict create]
-set inputs {}
+set west_units {^(g_column\\?\[0\\?\]\.u_station|g_drain\\?\[0\\?\]\.u_drain_station)\.}
+set largest 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set area [expr {double([$box getDX]) * [$box getDY]}]
+  if {$area > $largest} {
+    set largest $area
+    set keepout $blockage
+    set keepout_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+lassign $keepout_box keepout_west - keepout_east
+foreach side {west east} {
+  set members($side) [dict create]
+  set inputs($side) {}
+}
 foreach cell [get_cells *] {
-  if {![regexp $band_units [get_full_name $cell]]} continue
+  set name [get_full_name $cell]
+  if {![regexp $band_units $name]} continue
+  set side [expr {[regexp $west_units $name] ? "west" : "east"}]
+  lappend inputs($side) {*}[get_pins -of_objects $cell -filter "direction == input"]
   set inst [sta::sta_to_db_inst $cell]
   if {[$inst isFixed]} continue
-  dict set members [$inst getName] $inst
-  lappend inputs {*}[get_pins -of_objects $cell -filter "direction == input"]
+  dict set members($side) [$inst getName] $inst
 }
-foreach cell [get_fanin -to $inputs -flat -only_cells] {
-  set inst [sta::sta_to_db_inst $cell]
-  if {$inst eq "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-  if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] && ![regexp $band_units [$inst getName]]} continue
-  dict set members [$inst getName] $inst
+foreach side {west east} {
+  foreach cell [get_fanin -to $inputs($side) -flat -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set own [expr {[regexp $band_units [$inst getName]] && [regexp $west_units [$inst getName]] == ($side eq "west")}]
+    if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] && !$own} continue
+    if {$side eq "east" && [dict exists $members(west) [$inst getName]]} continue
+    dict set members($side) [$inst getName] $inst
+  }
 }
-set band [odb::dbRegion_create $block band]
-$band setRegionType EXCLUSIVE
-odb::dbBox_create $band 540 [expr {$band_south + 1080}] [expr {[$die xMax] - 540}] [expr {$band_north - 1080}]
-set band_group [odb::dbGroup_create $band band]
-dict for {name inst} $members { $band_group addInst $inst }
-puts "band fence holds [dict size $members] cells"
+set boxes(west) [list 540 [expr {$band_south + 1080}] [expr {$keepout_west - 1080}] [expr {$band_north - 1080}]]
+set boxes(east) [list [expr {$keepout_east + 1080}] [expr {$band_south + 1080}] [expr {[$die xMax] - 540}] [expr {$band_north - 1080}]]
+foreach side {west east} {
+  set region($side) [odb::dbRegion_create $block band_$side]
+  $region($side) setRegionType EXCLUSIVE
+  odb::dbBox_create $region($side) {*}$boxes($side)
+  set group($side) [odb::dbGroup_create $region($side) band_$side]
+  dict for {name inst} $members($side) { $group($side) addInst $inst }
+  puts "band fence $side of the keep-out holds [dict size $members($side)] cells"
+}
+
+# STRIPS
+# The channels between lane columns are for repeaters and clock buffers. The channel interface and the
+# write skid, with the logic in front of their registers, are fenced into the north strip, and the register
+# block into the south strip. Blockages over the channels would not serve, because the placer counts each
+# blockage against every region, and a region of two boxes is taken as their bounding box.
+set strip_units(north) {^(u_channel_if|u_wr_skid)\.}
+set strip_units(south) {^u_regs\.}
+set strip_boxes(north) [list 540 [expr {$north_strip + 540}] [expr {[$die xMax] - 540}] [expr {[$die yMax] - 540}]]
+set strip_boxes(south) [list 540 540 [expr {[$die xMax] - 540}] [expr {$south_strip - 540}]]
+foreach side {north south} {
+  set strip_members [dict create]
+  set strip_inputs {}
+  foreach cell [get_cells *] {
+    if {![regexp $strip_units($side) [get_full_name $cell]]} continue
+    lappend strip_inputs {*}[get_pins -of_objects $cell -filter "direction == input"]
+    set inst [sta::sta_to_db_inst $cell]
+    if {![$inst isFixed] && [$inst getGroup] eq "NULL"} { dict set strip_members [$inst getName] $inst }
+  }
+  foreach cell [get_fanin -to $strip_inputs -flat -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] && ![regexp $strip_units($side) [$inst getName]]} continue
+    dict set strip_members [$inst getName] $inst
+  }
+  set region($side) [odb::dbRegion_create $block strip_$side]
+  $region($side) setRegionType EXCLUSIVE
+  odb::dbBox_create $region($side) {*}$strip_boxes($side)
+  set group($side) [odb::dbGroup_create $region($side) strip_$side]
+  dict for {name inst} $strip_members { $group($side) addInst $inst }
+  puts "strip fence $side holds [dict size $strip_members] cells"
+}
+
+# Scan flops have only QN, so an inverter follows each flop whose output leaves for a lane or a port.
+# It joins its flop's fence.
+set followers 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+  if {![string match INV* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set flop [$driver getInst]
+  set fence [$flop getGroup]
+  if {$fence eq "NULL" && [regexp $band_units [$flop getName]]} {
+    set fence [expr {[regexp $west_units [$flop getName]] ? $group(west) : $group(east)}]
+  }
+  if {$fence eq "NULL"} continue
+  $fence addInst $inst
+  incr followers
+}
+puts "$followers output inverters join their flops' fences"
+
+# The few cells left, ties among them, go to the north strip. The placer diverged on an open region
+# that held only them, and the same happens to timing-driven buffers, so placement here is by wire
+# length and the next stage repairs.
+set leftover {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+  $group(north) addInst $inst
+  lappend leftover [$inst getName]
+}
+puts "[llength $leftover] cells left over join the north strip: [join $leftover {, }]"
+
+# The placer counts a blockage's area against every region, and the keep-out alone is most of a strip.
+# It has no rows, so it is taken out for global placement only and legalization keeps clear of it.
+odb::dbBlockage_destroy $keepout
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
-odb::dbGroup_destroy $band_group
-odb::dbRegion_destroy $band
+global_placement -density 0.6 -pad_left 1 -pad_right 1
+foreach side {west east north south} {
+  odb::dbGroup_destroy $group($side)
+  odb::dbRegion_destroy $region($side)
+}
+odb::dbBlockage_create $block {*}$keepout_box
 foreach station $anchored { $station setPlacementStatus PLACED }
 
 # OPCODE-TO-READY CONE

@@ -112,6 +112,17 @@ foreach inst $core {
   lappend keyed [list $inst [expr {$row * [$die dx] + $along}]]
 }
 set ordered [lmap entry [lsort -integer -index 1 $keyed] {lindex $entry 0}]
+
+# Every clock gate drives its own subtree, and the subtrees' arrivals differ by tens of picoseconds.
+# A chain that hops between the entries of the merge FIFO at every flop needed a hold buffer on most
+# hops, so the order keeps each gate's flops together. Gates follow each other by their first flop
+# along the serpentine, and the flops of one gate keep the serpentine order.
+set domain_flops [dict create]
+foreach inst $ordered {
+  dict lappend domain_flops [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set ordered [concat {*}[dict values $domain_flops]]
+puts "[dict size $domain_flops] clock domains among [llength $ordered] core flops"
 set share [expr {([llength $ordered] + 7) / 8}]
 set free [dict keys $lanes]
 for {set part 0} {$part < 8} {incr part} {
@@ -136,12 +147,22 @@ for {set part 0} {$part < 8} {incr part} {
   set free [lsearch -all -inline -not $free $chain]
   set lane [dict get $lanes $chain]
   set head [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-  set flops [nearest_order $flops [list [$head xMin] [$head yMin]]]
+  set start [list [$head xMin] [$head yMin]]
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set flops {}
+  dict for {domain members} $groups {
+    set members [nearest_order $members $start]
+    lappend flops {*}$members
+    set start [centre [lindex $members end]]
+  }
   set tail [stitch "scan_in\[$chain\]" $flops]
   [$lane findITerm scan_in] disconnect
   [$lane findITerm scan_in] connect $tail
   drive_port "scan_out\[$chain\]" [pin_net $lane scan_out]
-  puts "chain $chain: [llength $flops] top flops, then [$lane getName]"
+  puts "chain $chain: [llength $flops] top flops in [dict size $groups] clock domains, then [$lane getName]"
 }
 
 # FABRIC CHAIN

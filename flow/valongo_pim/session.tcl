@@ -22,10 +22,15 @@ proc read_slow_corner {} {
 
 # Placement repairs setup only, so scan_en is held low here as in functional sign-off. Left free, its
 # 11,000 SE pins dominate repair at the core clock although the shift mode times them at 10 ns.
+#
+# The lanes' clk pins will be clocked earlier than the registers by the lanes' own insertion, which
+# their views count into every arc. On ideal clocks that lead is given to the pins as latency, so
+# that placement sees the lane paths as the tree will make them.
 proc read_constraints {} {
   global project platform
   read_sdc $project/flow/constraints/valongo_pim.sdc
   set_case_analysis 0 [get_ports scan_en]
+  set_clock_latency [expr {-[dict get [lane_insertion] slow]}] [get_pins -of_objects [get_cells -filter "ref_name == pim_lane" *] -filter "name == clk"]
   source $platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
@@ -39,4 +44,28 @@ proc restrict_cells {} {
 # Synchronizer flops, by the instance names of the pim_sync wrappers.
 proc is_synchronizer {name} {
   return [regexp {_sync\.stage\\?\[[0-9]+\\?\]} $name]
+}
+
+# LANE INSERTION
+# The lane views come with the mean clock arrival at the lane's registers, measured from its
+# clk pin, one line a corner.
+proc lane_insertion {} {
+  global lane_views
+  set file $lane_views/pim_lane_insertion.txt
+  if {![file exists $file]} {
+    puts "FAIL lane insertion: $file does not exist"
+    exit 1
+  }
+  set handle [open $file r]
+  set text [read $handle]
+  close $handle
+  set insertion {}
+  foreach corner {slow fast} {
+    if {![regexp -line "^$corner\\s+(\[0-9.\]+)\\s*$" $text -> value]} {
+      puts "FAIL lane insertion: no '$corner' line in $file"
+      exit 1
+    }
+    dict set insertion $corner $value
+  }
+  return $insertion
 }

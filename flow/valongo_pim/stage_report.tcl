@@ -70,30 +70,6 @@ proc read_constraints_after_tree {{parasitics placement}} {
   read_top_constraints
 }
 
-# LANE INSERTION
-# The lane views come with the mean clock arrival at the lane's registers, measured from its
-# clk pin, one line a corner.
-proc lane_insertion {} {
-  global lane_views
-  set file $lane_views/pim_lane_insertion.txt
-  if {![file exists $file]} {
-    puts "FAIL lane insertion: $file does not exist"
-    exit 1
-  }
-  set handle [open $file r]
-  set text [read $handle]
-  close $handle
-  set insertion {}
-  foreach corner {slow fast} {
-    if {![regexp -line "^$corner\\s+(\[0-9.\]+)\\s*$" $text -> value]} {
-      puts "FAIL lane insertion: no '$corner' line in $file"
-      exit 1
-    }
-    dict set insertion $corner $value
-  }
-  return $insertion
-}
-
 # CLOCK ARRIVALS
 # Rising-edge arrival of clk at one pin and corner in ps, midway between early and late as the
 # port budgets count it.
