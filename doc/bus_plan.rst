@@ -271,8 +271,17 @@ height, and the top's M6 straps over the lane (0.672 um in every 10.8 um)
 add 2.6 um. The M6 run over the lane is about 44 um long, from the band
 east of the keep-out to the channel or band west of it. With the two M7
 jogs the unbuffered length over the lane is at most about 135 um, because
-no buffer may sit over a lane. The repeaters go at both ends, in the band
-east of the keep-out and in the band or channel west of it.
+no buffer may sit over a lane.
+
+Left to itself, global routing kept these wires in the lane edges next to
+the band and overflowed there. Each crossing net therefore gets one
+BUFx4 repeater (``column_0_crossing_*``) in the channel between columns 0
+and 1, placed after global placement. The repeaters alternate between the
+north and the south lane row and are spaced evenly over the row's height,
+so the M6 runs over lanes 1 and 5 are spread over the whole lane instead
+of its band edge. A broadcast bit thus runs from the root station up or
+down on M7, west on M6 to its repeater, and on to the column 0 station in
+the band west of the keep-out. The repeater adds no register stage.
 
 S1 to S2 at column 0 is the longest stage of any bus: about 163 um from the
 root station to the column 0 window along the band, plus the detour. It is

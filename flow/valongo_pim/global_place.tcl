@@ -99,14 +99,41 @@ foreach cell [get_cells *] {
   if {[$inst isFixed]} continue
   dict set members($side) [$inst getName] $inst
 }
+# Column 0's fence takes only logic that feeds column 0's stations alone. A gate that also feeds the
+# other columns, such as the inverter after each root station bit, stays east.
+proc feeds_only {inst inside pattern} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set name [[$load getInst] getName]
+      if {![regexp $pattern $name] && ![dict exists $inside $name]} { return 0 }
+    }
+  }
+  return 1
+}
 foreach side {west east} {
+  set candidates {}
   foreach cell [get_fanin -to $inputs($side) -flat -only_cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
     set own [expr {[regexp $band_units [$inst getName]] && [regexp $west_units [$inst getName]] == ($side eq "west")}]
     if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] && !$own} continue
     if {$side eq "east" && [dict exists $members(west) [$inst getName]]} continue
-    dict set members($side) [$inst getName] $inst
+    lappend candidates $inst
+  }
+  if {$side eq "east"} {
+    foreach inst $candidates { dict set members(east) [$inst getName] $inst }
+    continue
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set added 0
+    foreach inst $candidates {
+      if {[dict exists $members(west) [$inst getName]] || ![feeds_only $inst $members(west) $west_units]} continue
+      dict set members(west) [$inst getName] $inst
+      incr added
+    }
+    if {!$added} break
   }
 }
 set boxes(west) [list 540 [expr {$band_south + 1080}] [expr {$keepout_west - 1080}] [expr {$band_north - 1080}]]
@@ -216,5 +243,73 @@ foreach cell [get_fanin -to [get_ports {cmd_ready wr_valid}] -flat -only_cells] 
   incr moved
 }
 puts "moved $moved cells of the opcode-to-ready cone into the north strip"
+
+# COLUMN 0 CROSSING
+# About 660 wires join column 0's stations west of the keep-out to the band east of it, and the
+# keep-out leaves only M6 over lanes 1 and 5 and two 2 um strips. Global routing kept them next to the
+# band, where they overflowed by tens of thousands. Each crossing net gets a buffer in the channel
+# between columns 0 and 1, spread evenly over the height of both lane rows, which spreads the M6
+# wires over the lanes with them. Clock, scan and reset nets are left to the tree and to repair.
+set west_cells $members(west)
+foreach inst $anchored {
+  if {[regexp $west_units [$inst getName]]} { dict set west_cells [$inst getName] $inst }
+}
+set sta_cells [dict create]
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL"} { dict set sta_cells [$inst getName] $cell }
+}
+proc sta_pin {iterm} {
+  return [get_pins -of_objects [dict get $::sta_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+}
+proc east_of_keepout {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2 > $::keepout_east}]
+}
+set crossings [dict create]
+dict for {name inst} $west_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getName] in {CLK SI SE}} continue
+    if {[llength [$net getITerms]] > 24} continue
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || ![east_of_keepout $driver]} continue
+      dict lappend crossings [$net getName] $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock] || ![east_of_keepout $load]} continue
+        dict lappend crossings [$net getName] $load
+      }
+    }
+  }
+}
+set lane_0_east 0
+set lane_1_west [$die xMax]
+set rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $keepout_west} { set lane_0_east [expr {max($lane_0_east, [$box xMax])}] }
+  if {[$box xMin] < $keepout_east && [$box xMax] > $keepout_east} {
+    set lane_1_west [expr {min($lane_1_west, [$box xMin])}]
+    lappend rows [list [expr {[$box yMin] + 1080}] [expr {[$box yMax] - 1080}]]
+  }
+}
+set channel_x [expr {($lane_0_east + $lane_1_west) / 2 / double($dbu)}]
+set count [dict size $crossings]
+set per_row [expr {($count + 1) / 2}]
+set index 0
+foreach net_name [lsort -dictionary [dict keys $crossings]] {
+  lassign [lindex $rows [expr {$index % 2}]] y0 y1
+  set slot [expr {$index / 2}]
+  set y [expr {($y0 + ($y1 - $y0) * ($slot + 0.5) / $per_row) / double($dbu)}]
+  set loads [lmap iterm [dict get $crossings $net_name] {sta_pin $iterm}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $channel_x $y] \
+    -buffer_name column_0_crossing_$index -net_name column_0_crossing_$index
+  incr index
+}
+puts "$index column 0 crossing buffers in the channel at x = $channel_x um"
 
 write_db $build/3_1_global_place.odb
