@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 
 read_top_corners $build/5_1_global_route.odb
+set_thread_count 12
 set_top_rc
 set report_dir $build/reports
 file mkdir $report_dir

@@ -31,11 +31,13 @@ if {$overflow > 0} {
 
 # REPAIR ON ROUTED WIRES
 # Nets that repair changes are routed again incrementally, and legalization moves only new cells.
+# A repeater on a net that crosses a lane is first put on the wire over the lane, and the nearest
+# row can be further than the legalizer's default reach.
 estimate_parasitics -global_routing
 set_max_fanout 24 [current_design]
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {80 60}
 global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -45,7 +47,7 @@ scan_enable 1
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 scan_enable 0
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {80 60}
 global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion_timing.rpt
 global_connect
 check_placement -verbose
