@@ -1,0 +1,91 @@
+Top level from placement to global route
+========================================
+
+These runs took the top from a first clock tree that could not be routed
+to a global route with no overflow. All of them read the routed lane's
+views (``build/pim_lane/views`` from the lane's sign-off commit 482b209),
+so the lane timing is extracted, while the memories inside the lane are
+still typical-only. Timing is at SS for setup and FF for hold, on
+placement parasitics after the tree.
+
+Starting point
+--------------
+
+With the stages of e5da5fb, repair after the tree ended at::
+
+   STAGE 4_2_cts_repair: setup_wns_ss -184.7, setup_tns_ss -2038.8, hold_wns_ff -38.9,
+   ... instances 68593.0, cell_area_um2 8859.8, hold_buffers 15449.0
+
+and three global-route passes left 67,665 overflow. The worst path ran
+from ``u_lane3/drain_valid`` through a chain of twelve repeaters that
+visited the west edge and the south strip before it reached
+``g_drain[3].u_drain_station.out_data[93]``.
+
+Two causes were found in the placed database.
+
+- The drain station's select gates were never fenced. The band fence
+  gathered the input pins of band cells only when the cell itself was
+  free, and the station registers are held in rows under their lane
+  windows during global placement, so their fan-in gates were left in the
+  open region and spread over the die.
+- 5,263 of the 5,775 hold misses after the tree were scan hops. The chains
+  were ordered by location alone, so a chain through the merge FIFO changed
+  between the eight entries' gated subtrees, which arrive up to 100 ps
+  apart, at almost every flop.
+
+Fences and scan order (06a4d94)
+-------------------------------
+
+- The band fence is cut in two at the keep-out. Column 0's stations and
+  the logic that feeds them alone stay west of it, and everything else
+  east. The channel interface and write skid are fenced into the north
+  strip and the register block into the south strip, so the channels now
+  hold repeaters and clock buffers only.
+- The keep-out's placement blockage is taken out during global placement
+  and put back afterwards. The placer counted its 2,423 um2 against every
+  region and stopped with GPL-0301 (utilization 131%) on the north strip.
+  A region of two boxes was taken as their bounding box, so each strip has
+  its own region.
+- The placer diverged (GPL-0307, then GPL-0305) on the open region once it
+  held nothing but timing-driven repeaters, so global placement is by wire
+  length. The 2,584 inverters after scan flops join their flop's fence.
+- Scan chains keep each clock gate's flops together. Gates follow each
+  other by their first flop along the serpentine.
+- Placement gives the lane clk pins their insertion (173.2 ps at SS) as
+  negative latency, so the lane paths are seen as the tree will make them.
+
+===========================  ========  =========  ===========  =========  ========
+run                          WNS (ps)  hold (ps)  hold bufs    instances  overflow
+===========================  ========  =========  ===========  =========  ========
+e5da5fb                      -184.7    -38.9 FF   15,449       68,593     67,665
+fences, scan order           +2.8      +8.2 FF    4,444        55,351     66,823
+column 0 repeaters           +5.8      +8.1 FF    4,379        55,546     4,117
+same, 30 passes              n/a       n/a        n/a          n/a        0
+===========================  ========  =========  ===========  =========  ========
+
+Overflow is after three global-route passes unless marked.
+
+Column 0 crossing (88f039e)
+---------------------------
+
+After the fences, 98% of the overflow lay within 50 um of the keep-out,
+almost all of it horizontal on M2, M4 and M6. About 650 nets join column
+0's stations to the band east of the keep-out, and the router kept them in
+the lane edges next to the band instead of spreading them over lanes 1
+and 5. The west fence had also taken the inverter after each root station
+bit, which feeds all four columns, so the broadcast crossed twice (1,157
+crossing nets).
+
+Each crossing net now gets a BUFx4 in the channel between columns 0 and 1,
+alternating between the two lane rows and spread evenly over their height
+(doc/bus_plan.rst, section Keep-out), and the west fence takes only gates
+that feed column 0 alone. 643 nets cross. Three passes left 4,117, in the
+keep-out itself and at its corners, and the stage's 30 passes left none::
+
+   Total          6681162       1760223           26.35%             0 /  0 /  0
+   Global route overflow 0
+
+The first global route took 22 minutes on six threads. Repair on its wires
+then stopped with DPL-0036 on two long-wire repeaters that it had put over
+a lane, beyond the legalizer's default reach. The stage now legalizes with
+the reach that detailed placement uses (a0301d7).
