@@ -429,6 +429,31 @@ window by 2/3 um per um, and a narrower one closes it. An east margin e
 costs a third of its width and needs x0 raised by e / 2 to keep the window.
 The floorplan check in CI holds the window at the placed lane width.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 5f5179b, its last change, and the outlines
+below are measured on the lane that was routed and signed off from it.
+They replace the plan figures above as limits for later runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - frozen value
+   * - lane outline
+     - 76.302 x 101.52 um
+   * - lane utilization
+     - 57.8% (target 54%, inside the 4 points that the target check allows)
+   * - die outline
+     - 339.552 x 287.28 um (1.18:1)
+   * - lane origins
+     - x = 2.016, 88.416, 174.816, 261.216 um, y = 175.64 um (R0) and
+       10.12 um (MX)
+   * - channels between lane columns
+     - 10.098 um
+
 Bus plan
 --------
 
