@@ -32,8 +32,16 @@ lane, detailed route, stopped         drt         n/a       n/a       n/a       
 lane, port buffers spread, 45%        drt         -0.3      -0.3      +7.3 FF    4,228       21,244  pim_lane/route.rst
 lane, Vt-swap ECO, sign-off           signed off  +17.8     0         +7.1 SS    4,228       20,213  pim_lane/signoff_482b209.txt
 top, first clock tree                 cts         -135.4    -3,468    -59.8 FF   not taken   69,614  none (open)
+top, e5da5fb, routed lane views      cts         -184.7    -2,039    -38.9 FF   8,860       68,593  valongo_pim/route.rst
+top, fences and scan order            cts         +2.8      0         +8.2 FF    7,780       55,351  valongo_pim/route.rst
+top, column 0 repeaters               cts         +5.8      0         +8.1 FF    7,823       55,546  valongo_pim/route.rst
+top, column 0 repeaters, overflow 0   grt         n/a       n/a       n/a        not taken   n/a     valongo_pim/route.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros
-included) and the synthesized standard cells for the top (lanes excluded).
+included) and the synthesized standard cells for the top (lanes excluded),
+except in the top's clock-tree rows, which count every instance after
+repair. The top's clock-tree rows are on placement parasitics with the
+routed lane's views, and the global-route row only records the overflow,
+because its stage stopped in repair (``valongo_pim/route.rst``).
 The choice of COLUMNS is recorded in sizing.rst.
