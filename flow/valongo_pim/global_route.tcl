@@ -30,28 +30,26 @@ if {$overflow > 0} {
 }
 
 # REPAIR ON ROUTED WIRES
-# Nets that repair changes are routed again incrementally, and legalization moves only new cells.
+# Repair runs inside one incremental window, so that the router follows every buffer it adds or
+# removes. Timing repair after a first window once crashed the legalizer in the router's callback
+# (signal 11 in grt::GlobalRouter::addDirtyNet) on buffers that repair had removed outside it.
 # A repeater on a net that crosses a lane is first put on the wire over the lane, and the nearest
 # row can be further than the legalizer's default reach.
-estimate_parasitics -global_routing
-set_max_fanout 24 [current_design]
-repair_design
-global_route -start_incremental
-detailed_placement -max_displacement {80 60}
-global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion_design.rpt
-
+#
 # Hold is repaired on placement estimates. On the global-route estimate, repair of 1,282 hold
 # endpoints (-82.6 ps) made no step in 20 minutes, and what is left is measured by sign-off.
 estimate_parasitics -global_routing
+set_max_fanout 24 [current_design]
+global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 scan_enable 1
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 scan_enable 0
-global_route -start_incremental
 detailed_placement -max_displacement {80 60}
-global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion_repair.rpt
 global_connect
 check_placement -verbose
 write_guides $build/5_1_global_route.guide
