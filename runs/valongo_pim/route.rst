@@ -89,3 +89,28 @@ The first global route took 22 minutes on six threads. Repair on its wires
 then stopped with DPL-0036 on two long-wire repeaters that it had put over
 a lane, beyond the legalizer's default reach. The stage now legalizes with
 the reach that detailed placement uses (a0301d7).
+
+Repair on global-route wires
+----------------------------
+
+The second global route (``make signoff`` at a0301d7, with the lane's
+build and sign-off done first) again ended with no overflow. Repair on its
+wires then added 689 buffers for 686 slew and 9 capacitance misses, and
+setup repair left nothing, but hold repair on the global-route estimate
+found 1,282 endpoints at -82.6 ps at FF, worst at
+``g_drain[1].u_drain_station.out_valid``, and made no step in 20 minutes::
+
+   [INFO RSZ-0046] Found 1282 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -82.570 | -14698.179 | g_drain[1]...
+
+The same registers met hold by 8.1 ps after the tree on placement
+estimates, so the global-route wires move the top's register clock about
+90 ps later against the lanes' early branches. That run was stopped. Hold
+is now repaired on placement estimates at this stage (01d13ee), which found
+one endpoint, and the rest is left for sign-off to measure. The cause, the
+clock wires' parasitics against the estimate on M6, is open.
+
+The next run crashed in the legalizer inside the router's incremental
+callback (signal 11 in ``grt::GlobalRouter::addDirtyNet``), after timing
+repair had removed two buffers outside the incremental window. All repair
+now runs inside one window (219db8f).
