@@ -36,12 +36,14 @@ top, e5da5fb, routed lane views      cts         -184.7    -2,039    -38.9 FF   
 top, fences and scan order            cts         +2.8      0         +8.2 FF    7,780       55,351  valongo_pim/route.rst
 top, column 0 repeaters               cts         +5.8      0         +8.1 FF    7,823       55,546  valongo_pim/route.rst
 top, column 0 repeaters, overflow 0   grt         n/a       n/a       n/a        not taken   n/a     valongo_pim/route.rst
+top, repair in one window, overflow 0 grt         -130.6    -1,204    -65.5 FF   8,000       56,236  valongo_pim/route.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros
 included) and the synthesized standard cells for the top (lanes excluded),
 except in the top's clock-tree rows, which count every instance after
 repair. The top's clock-tree rows are on placement parasitics with the
-routed lane's views, and the global-route row only records the overflow,
-because its stage stopped in repair (``valongo_pim/route.rst``).
+routed lane's views. The first global-route row only records the overflow,
+because its stage stopped in repair; the second is on global-route
+parasitics (``valongo_pim/route.rst``).
 The choice of COLUMNS is recorded in sizing.rst.

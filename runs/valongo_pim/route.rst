@@ -114,3 +114,19 @@ The next run crashed in the legalizer inside the router's incremental
 callback (signal 11 in ``grt::GlobalRouter::addDirtyNet``), after timing
 repair had removed two buffers outside the incremental window. All repair
 now runs inside one window (219db8f).
+
+With all repair in one window the stage ran through (219db8f), in about
+70 minutes on six threads, with no overflow after repair::
+
+   STAGE 5_1_global_route: setup_wns_ss -130.6, setup_tns_ss -1203.9, hold_wns_ff -65.5,
+   hold_tns_ff -18378.9, hold_wns_ss -39.9, hold_wns_ff_shift -36.4, clk_mean_ss 557.9,
+   clk_spread_ss 136.3, clk_mean_ff 344.7, clk_spread_ff 105.1, instances 56236.0,
+   cell_area_um2 7999.5, hold_buffers 4380.0, clock_buffers 1505.0, overflow 0.0
+
+On global-route wires the register clock's mean arrival at SS rose from
+500.7 to 557.9 ps and its spread from 99.0 to 136.3 ps, while the lanes'
+branches, which are long BUFx16f runs on wide wires, moved less. That is
+the setup and hold both lost here: the tree was built and balanced on an
+M6 estimate that is too light for its real wires. Building the tree on
+the layer's real resistance, or balancing it again on global-route
+parasitics, is the next fix.
