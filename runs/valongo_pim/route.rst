@@ -130,3 +130,17 @@ the setup and hold both lost here: the tree was built and balanced on an
 M6 estimate that is too light for its real wires. Building the tree on
 the layer's real resistance, or balancing it again on global-route
 parasitics, is the next fix.
+
+Detailed route
+--------------
+
+The first detailed route of the top stopped at once on the router's layer
+options (DRT-0509, deprecated), and the stage now sets its layers with
+``set_routing_layers``. The route of the 219db8f database then started at
+about 07:38 on twelve threads::
+
+   [INFO DRT-0199]   Number of violations = 28025.    (pass 0, about 16 minutes)
+   [INFO DRT-0199]   Number of violations = 4884.     (pass 1, about 19 minutes)
+
+It was still running when this record was written, so the top has no
+routed database, fill, GDS or sign-off run yet.
