@@ -91,8 +91,29 @@ foreach file [liberty_files $liberty_corner] {
 }
 
 # NETLISTS
-checked "read_verilog lane" [list read_verilog $lane_netlist]
-checked "read_verilog top" [list read_verilog $top_netlist]
+# The routed netlists keep fillers and taps, which have no Liberty model and no ports. They are
+# dropped from working copies, so that the link must still resolve every other cell.
+proc logical_copy {netlist name} {
+  global out_dir
+  set copy [file join $out_dir $name.v]
+  set in [open $netlist r]
+  set out [open $copy w]
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*(FILLER|TAPCELL|DECAP)\S*\s+\S+\s*\(\);\s*$} $line]} {
+      incr dropped
+      continue
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  puts "$name: $dropped fillers and taps dropped from $netlist"
+  return $copy
+}
+file mkdir $out_dir
+checked "read_verilog lane" [list read_verilog [logical_copy $lane_netlist lane]]
+checked "read_verilog top" [list read_verilog [logical_copy $top_netlist top]]
 checked "link_design" {link_design valongo_pim}
 foreach lane $lanes {
   if {[get_cells -quiet $lane] eq ""} {

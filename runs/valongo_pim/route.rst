@@ -142,5 +142,33 @@ about 07:38 on twelve threads::
    [INFO DRT-0199]   Number of violations = 28025.    (pass 0, about 16 minutes)
    [INFO DRT-0199]   Number of violations = 4884.     (pass 1, about 19 minutes)
 
-It was still running when this record was written, so the top has no
-routed database, fill, GDS or sign-off run yet.
+The route converged in eight passes, on twelve threads in about 52
+minutes::
+
+   28025, 4884, 4041, 385, 123, 39, 2, 2, 0 markers
+
+   STAGE 6_final: setup_wns_ss -10.9, setup_tns_ss -10.9, hold_wns_ff -38.7, hold_tns_ff -13495.2,
+   hold_wns_ss -11.2, hold_wns_ff_shift -26.5, clk_mean_ss 523.3, clk_spread_ss 122.0,
+   clk_mean_ff 325.3, clk_spread_ff 116.5, instances 56236.0, cell_area_um2 7999.5,
+   hold_buffers 4380.0, clock_buffers 1505.0
+
+These are the flow's figures on the extracted SPEF, read for each corner,
+with the lane's views (estimates, since the memories are typical-only). Fill
+and the GDS (161 MB, the lane's GDS with its memories as empty cells)
+followed at b49321d.
+
+.. image:: valongo_pim_routed.png
+
+Checks on the routed netlists
+-----------------------------
+
+- ``make bus-stages`` on the routed top and lane netlists: 4 stages at all
+  eight lanes, PASS.
+- ``make flat-timing`` first stopped at link on the fillers and taps in
+  both routed netlists (``module FILLER_ASAP7_75t_L not found``). The
+  script now drops those port-less cells from working copies. It then
+  failed at slow func on the top's SPEF: 65,559 warnings while reading it
+  (the first, ``pin column_0_crossing_1415:114 not found``), 2,708
+  unannotated drivers, setup -252.9 ps and hold -16.1 ps. The parasitics
+  did not annotate, so these slacks are not a measurement, and the SPEF's
+  names against the netlist's are open.
