@@ -172,3 +172,16 @@ Checks on the routed netlists
   unannotated drivers, setup -252.9 ps and hold -16.1 ps. The parasitics
   did not annotate, so these slacks are not a measurement, and the SPEF's
   names against the netlist's are open.
+
+Sign-off run
+------------
+
+``signoff run signoff/valongo_pim.toml -j 10`` on the b49321d database, in
+both modes at every corner with the lane's sign-off report for ``levels``,
+ended in 26 minutes with SIGNOFF FAIL: 18 checks pass (drc, lvs, routing,
+levels, placement, grid, macros, sdc, bench, coverage, mutants among them)
+and 12 fail (gatesim, equiv, rtl, structure, crossings, power, ir,
+parasitics, slack, clocks, electrical, record). Its lines are in
+``signoff_b49321d.txt``. Hold at FF in functional mode reads -38.7 ps,
+as the flow's report did. The failing checks' items were not read before
+this record was written, so their causes are open.
