@@ -10,8 +10,10 @@ set slvt_limit 28.0
 # the top's registers see the clock together. The routed design is held at both corners to the
 # 20 ps that the tree is built to at SS.
 set boundary_tolerance 20.0
-# Channel cells: buffers, inverters and clock gates, with fill, decap and taps.
-set channel_masters {^(BUF|INV|HB|ICG|TAPCELL|FILLER|DECAP)}
+# Channel cells: buffers, inverters and clock gates, with fill, decap and taps. Clock inverters (CKINVDC)
+# count as clock cells: they are the tree builder's dummy loads, which it hangs on clock nets to balance
+# its branches (about 600 in the top's tree), and one of them may stand in a channel beside its branch.
+set channel_masters {^(BUF|INV|CKINV|HB|ICG|TAPCELL|FILLER|DECAP)}
 
 proc verdict {target pass detail} {
   puts [format "%s %-20s %s" [expr {$pass ? "PASS" : "FAIL"}] $target $detail]
