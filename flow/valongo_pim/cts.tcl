@@ -41,6 +41,82 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 detailed_placement
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# LEAVES ACROSS THE KEEP-OUT
+# The builder clusters sinks by distance, not by route, and at 5b2a5a4 one leaf net (buffer against the
+# keep-out's west edge) clocked registers on both sides of it: routed 437 um round the keep-out, it gave
+# drain station 1 a 1.18 ns clock slew and 480 ps of port skew. A register in the band on the far side of
+# the keep-out from its leaf buffer moves to the nearest leaf net on its own side.
+set keepout_box {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {abs([$box getDX] - 40 * $dbu) <= 10 && abs([$box getDY] - 60 * $dbu) <= 10} {
+    set keepout_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {$keepout_box eq ""} {
+  puts "FAIL clock tree: no hard placement blockage of 40 x 60 um for the keep-out"
+  exit 1
+}
+lassign $keepout_box keepout_west keepout_south keepout_east keepout_north
+proc keepout_side {box} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y < $::keepout_south - 4000 || $y > $::keepout_north + 4000} { return "" }
+  if {$x < $::keepout_west} { return west }
+  if {$x > $::keepout_east} { return east }
+  return ""
+}
+# A register moves only to a leaf of the same clock net (the name after clknet_leaf_<n>_), so that it
+# keeps its clock gate and its level in the tree; clock gates and other sinks stay where they are.
+set leaves {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lappend leaves [list $net [keepout_side [[$driver getInst] getBBox]] [centre [[$driver getInst] getBBox]] $root]
+}
+set moved 0
+set split {}
+foreach leaf $leaves {
+  lassign $leaf net side - root
+  if {$side eq ""} continue
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+    set sink_side [keepout_side [[$iterm getInst] getBBox]]
+    if {$sink_side ne "" && $sink_side ne $side} { lappend far $iterm }
+  }
+  if {![llength $far]} continue
+  lappend split "[$net getName] ([llength $far])"
+  foreach iterm $far {
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    set best ""
+    set best_distance 0
+    foreach other $leaves {
+      lassign $other other_net other_side other_location other_root
+      if {$other_root ne $root || $other_side ne [keepout_side [[$iterm getInst] getBBox]]} continue
+      lassign $other_location ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "leaf [$net getName]: no leaf of $root on the [keepout_side [[$iterm getInst] getBBox]] side of the keep-out for [[$iterm getInst] getName], left"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+puts "leaves across the keep-out: [llength $split][expr {[llength $split] ? " ([join $split {, }])" : ""}], $moved registers moved to a leaf on their own side"
 set_propagated_clock [all_clocks]
 
 # Register tree padding goes between the clk port net and the tree that the builder hung on it.
@@ -53,9 +129,6 @@ puts "clk port drives [join [lmap iterm $register_loads {[$iterm getInst] getNam
 # strip, and for a south lane down the channel nearest its pin and along the south strip, with a
 # BUFx16f every 110 um and a last one beside the pin. Buffers can only stand in the strips,
 # the channels and the band.
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc points_along {path spacing} {
   set points {}

@@ -97,10 +97,20 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $kx0 $ky0 $kx1 $ky1
 }
 
-# Rows are split at the keep-out, so neither taps nor the M1 and M2 rails enter it.
+# Rows are split at a halo round the keep-out, so neither cells nor the M1 and M2 rails enter it. The halo
+# is 2.16 um wide east and west and takes the 2 um of band between the keep-out and the lane rows. At
+# 5b2a5a4 repair had legalized 216 BUFx12f repeaters of the column 0 crossing into those two slivers,
+# which pulled hundreds of wires into 2 um of routing (one net was routed about 700 um, round the die's
+# strips), and the worst static drop sat at clock buffers against the keep-out's west edge, where the
+# M1 to M7 supply ends.
+set halo 2.16
+lassign [list [um [expr {$keepout_x - $keepout_width / 2 - $halo}]] [um $band_south] \
+  [um [expr {$keepout_x + $keepout_width / 2 + $halo}]] [um $band_north]] hx0 hy0 hx1 hy1
+puts [format "keep-out halo %.3f %.3f %.3f %.3f" [expr {$hx0 / double($dbu)}] [expr {$hy0 / double($dbu)}] \
+  [expr {$hx1 / double($dbu)}] [expr {$hy1 / double($dbu)}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $ky0 || [$box yMin] >= $ky1 || [$box xMax] <= $kx0 || [$box xMin] >= $kx1} continue
+  if {[$box yMax] <= $hy0 || [$box yMin] >= $hy1 || [$box xMax] <= $hx0 || [$box xMin] >= $hx1} continue
   set site [$row getSite]
   set site_width [$site getWidth]
   set name [$row getName]
@@ -109,11 +119,11 @@ foreach row [$block getRows] {
   set x1 [$box xMax]
   set y [$box yMin]
   odb::dbRow_destroy $row
-  set west_sites [expr {($kx0 - $x0) / $site_width}]
+  set west_sites [expr {($hx0 - $x0) / $site_width}]
   if {$west_sites > 0} {
     odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $site_width
   }
-  set east_start [expr {$x0 + (($kx1 - $x0 + $site_width - 1) / $site_width) * $site_width}]
+  set east_start [expr {$x0 + (($hx1 - $x0 + $site_width - 1) / $site_width) * $site_width}]
   set east_sites [expr {($x1 - $east_start) / $site_width}]
   if {$east_sites > 0} {
     odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_width

@@ -245,73 +245,111 @@ foreach cell [get_fanin -to [get_ports {cmd_ready wr_valid}] -flat -only_cells] 
 puts "moved $moved cells of the opcode-to-ready cone into the north strip"
 
 # COLUMN 0 CROSSING
-# About 660 wires join column 0's stations west of the keep-out to the band east of it, and the
-# keep-out leaves only M6 over lanes 1 and 5 and two 2 um strips. Global routing kept them next to the
-# band, where they overflowed by tens of thousands. Each crossing net gets a buffer in the channel
-# between columns 0 and 1, spread evenly over the height of both lane rows, which spreads the M6
-# wires over the lanes with them. Clock, scan and reset nets are left to the tree and to repair.
-set west_cells $members(west)
-foreach inst $anchored {
-  if {[regexp $west_units [$inst getName]]} { dict set west_cells [$inst getName] $inst }
-}
+# About 660 wires join column 0's side of the band (its stations, and lanes 0 and 4's bus pins) to the band
+# east of the keep-out. The keep-out and its halo (floorplan.tcl) leave only M6 over lanes 1 and 5. Each
+# signal net of at most 24 pins with its driver on one side of the keep-out and loads on the other gets a
+# BUFx6f repeater in the channel between columns 0 and 1, driving the loads on the far side. The repeaters
+# are spread evenly over the height of the north or south lane row, which spreads the M6 runs over lanes 1
+# and 5 with them. A net whose west end is a lane 0 bus pin crosses north, one at lane 4 south; the station
+# nets alternate. Clock and scan nets, and nets of more than 24 pins (scan enable, resets), are left to
+# the tree and to repair. With a second repeater for each net in the channel between columns 1 and 2, at
+# the same height within 48 um of the band, global routing still had overflow after 39 extra passes, where
+# this plan had none after 22 (runs/valongo_pim/crossing.rst).
 set sta_cells [dict create]
 foreach cell [get_cells *] {
   set inst [sta::sta_to_db_inst $cell]
   if {$inst ne "NULL"} { dict set sta_cells [$inst getName] $cell }
 }
+# Found by identity, since a filter on a name with brackets (a lane's bus pin) matches nothing.
 proc sta_pin {iterm} {
-  return [get_pins -of_objects [dict get $::sta_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+  foreach pin [get_pins -of_objects [dict get $::sta_cells [[$iterm getInst] getName]]] {
+    if {[sta::sta_to_db_pin $pin] eq $iterm} { return $pin }
+  }
+  error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-proc east_of_keepout {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [expr {([$box xMin] + [$box xMax]) / 2 > $::keepout_east}]
+# An end is west or east if it lies beside the keep-out, between the lane rows' far edges of the band.
+proc crossing_side {iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y < $::band_south - 1000 || $y > $::band_north + 1000} { return "" }
+  if {$x < $::keepout_west} { return west }
+  if {$x > $::keepout_east} { return east }
+  return ""
 }
 set crossings [dict create]
-dict for {name inst} $west_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getSigType] ne "SIGNAL"} continue
-    if {[[$iterm getMTerm] getName] in {CLK SI SE}} continue
-    if {[llength [$net getITerms]] > 24} continue
-    if {[$iterm isInputSignal]} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || ![east_of_keepout $driver]} continue
-      dict lappend crossings [$net getName] $iterm
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock] || ![east_of_keepout $load]} continue
-        dict lappend crossings [$net getName] $load
-      }
-    }
+set north_side [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] > 24 || [llength [$net getBTerms]] > 0} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+  if {[lsearch -exact [lmap iterm $iterms {[$iterm getMTerm] getName}] CLK] >= 0} continue
+  set from [crossing_side $driver]
+  if {$from eq ""} continue
+  set loads {}
+  foreach iterm $iterms {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE}} continue
+    set to [crossing_side $iterm]
+    if {$to eq "" || $to eq $from} continue
+    lappend loads $iterm
+  }
+  if {![llength $loads]} continue
+  dict set crossings [$net getName] $loads
+  # A lane bus pin on the west end decides the side: lanes 0 and 4 face the band from north and south.
+  foreach iterm [concat [list $driver] $loads] {
+    if {[crossing_side $iterm] ne "west" || ![[[$iterm getInst] getMaster] isBlock]} continue
+    set box [$iterm getBBox]
+    dict set north_side [$net getName] [expr {[$box yMin] > ($band_south + $band_north) / 2}]
   }
 }
 set lane_0_east 0
 set lane_1_west [$die xMax]
-set rows {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {[$box xMax] < $keepout_west} { set lane_0_east [expr {max($lane_0_east, [$box xMax])}] }
   if {[$box xMin] < $keepout_east && [$box xMax] > $keepout_east} {
     set lane_1_west [expr {min($lane_1_west, [$box xMin])}]
-    lappend rows [list [expr {[$box yMin] + 1080}] [expr {[$box yMax] - 1080}]]
   }
 }
-set channel_x [expr {($lane_0_east + $lane_1_west) / 2 / double($dbu)}]
-set count [dict size $crossings]
-set per_row [expr {($count + 1) / 2}]
-set index 0
+set channel_x [expr {($lane_0_east + $lane_1_west) / 2}]
+set names {north {} south {}}
+set alternate 0
 foreach net_name [lsort -dictionary [dict keys $crossings]] {
-  lassign [lindex $rows [expr {$index % 2}]] y0 y1
-  set slot [expr {$index / 2}]
-  set y [expr {($y0 + ($y1 - $y0) * ($slot + 0.5) / $per_row) / double($dbu)}]
-  set loads [lmap iterm [dict get $crossings $net_name] {sta_pin $iterm}]
-  # The buffer and its net get different names: a netlist can't hold a wire and a cell of one name,
-  # and a SPEF written with both annotates neither.
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $channel_x $y] \
-    -buffer_name column_0_crossing_$index -net_name column_0_crossing_net_$index
-  incr index
+  if {[dict exists $north_side $net_name]} {
+    set side [expr {[dict get $north_side $net_name] ? "north" : "south"}]
+  } else {
+    set side [expr {$alternate % 2 ? "south" : "north"}]
+    incr alternate
+  }
+  dict lappend names $side $net_name
 }
-puts "$index column 0 crossing buffers in the channel at x = $channel_x um"
+# The lane row's height less 1.08 um at each end.
+set channel_span [expr {($north_strip - $band_north) - 2160}]
+set index 0
+foreach side {north south} {
+  set count [llength [dict get $names $side]]
+  set slot 0
+  foreach net_name [dict get $names $side] {
+    set fraction [expr {($slot + 0.5) / $count}]
+    if {$side eq "north"} {
+      set channel_y [expr {$band_north + 1080 + $channel_span * $fraction}]
+    } else {
+      set channel_y [expr {$band_south - 1080 - $channel_span * $fraction}]
+    }
+    set loads [lmap iterm [dict get $crossings $net_name] {sta_pin $iterm}]
+    # The buffer and its net get different names: a netlist can't hold a wire and a cell of one name, and
+    # a SPEF written with both annotates neither. insert_buffer appends a number to the names it is given.
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $loads \
+      -location [list [expr {$channel_x / double($dbu)}] [expr {$channel_y / double($dbu)}]] \
+      -buffer_name column_0_crossing_$index -net_name column_0_crossing_net_$index
+    incr index
+    incr slot
+  }
+  puts "$count column 0 crossing nets $side of the keep-out"
+}
+puts "$index column 0 crossings, each with a repeater in the channel at x = [expr {$channel_x / double($dbu)}] um"
 
 write_db $build/3_1_global_place.odb

@@ -1,0 +1,96 @@
+Column 0 crossing and the keep-out halo
+=======================================
+
+Column 0's stations sit in the band west of the TSV keep-out, and every
+other station east of it. The keep-out blocks M1 to M7 over 40 x 60 um of the
+64 um band, so about 660 wires of the broadcast, command and drain buses
+must pass it over lanes 1 and 5 (M6 and M7 only) or through the two 2 um
+slivers of band between it and the lane rows.
+
+Reading of the 5b2a5a4 database
+-------------------------------
+
+Sign-off at 5b2a5a4 (``signoff_5b2a5a4.txt``) failed setup by -885 ps at SS
+from ``u_root_station.out_data[420]`` into column 0's station, with a
+2.86 ns slew at ``wire2902/A``. The routed DEF of that build shows why:
+
+* ``wire2902`` is a BUFx12f that repair placed at (101.6, 174.2) um, in the
+  north sliver. Its input net ``net2903`` (three pins: ``wire2903``, column
+  1's station register and ``wire2902``) was routed down the channel
+  between columns 0 and 1 to the south strip at y = 5 um, east along that
+  strip to x = 172 um, up to the band, and also up to the north strip at
+  y = 282 um: about 700 um of wire for pins less than 100 um apart.
+* A count of the cells whose outline lies in the keep-out's x range inside
+  the band (the two slivers): 249 at 5b2a5a4 (216 BUFx12f, 22 BUFx16f, 11
+  others) and 247 at ea6b09f (217 BUFx12f, 20 BUFx16f, 10 others). Repair
+  buffers the crossing nets on their straight line, which runs over the
+  keep-out, and legalization then puts the buffers in the nearest rows,
+  which are the slivers. Each of those repeaters pulls its wires into 2 um
+  of routing.
+* ea6b09f had the same repeaters in the slivers and met setup (+6.4 ps).
+  5b2a5a4 added the supply grid of issue 10 section 1 (M7 every 5.4 um a
+  net, a wider M6 pair over each lane), which took enough M6 and M7 tracks
+  that the router resolved the sliver congestion by detours.
+* The worst static drop (1.763% VDD at clock buffer ``clkbuf_leaf_8_clk``,
+  x = 92.4 um) sat against the keep-out's west edge, where the M1 to M7
+  supply ends, and a leaf net from a buffer there clocked registers on both
+  sides of the keep-out (``clock.rst``).
+
+Changes (flow scripts after 5b2a5a4)
+------------------------------------
+
+* ``floorplan.tcl``: the rows are cut at a halo of 2.16 um east and west of
+  the keep-out, and over the slivers, so no cell stands in them.
+* ``global_place.tcl``: the crossing is planned. Every signal net of at most
+  24 pins with its driver on one side of the keep-out and loads on the other
+  (lanes 0 and 4's bus pins included, which the earlier rule missed) gets two
+  BUFx6f repeaters at the same height within 48 um of the band: one in the
+  channel between columns 1 and 2 and one in the channel between columns 0
+  and 1. They are joined by one straight M6 run over lane 1 (north) or lane 5
+  (south), clear of lane 1's and lane 5's pin windows, which start at the
+  halo. A net whose west end is a lane 0 pin goes north, lane 4 south; the
+  station nets alternate.
+* ``cts.tcl``: a register in the band on the far side of the keep-out from
+  its leaf buffer moves to the nearest leaf of the same clock net on its own
+  side.
+* ``check_final.tcl``: the tree builder's dummy loads (CKINVDC clock
+  inverters) count as clock cells in the channels.
+* ``global_route.tcl``: hold margin 40 ps (from 5), since 5 ps on placement
+  estimates left -46.7 ps at FF after extraction at ea6b09f.
+
+Runs
+----
+
+Variants were run side by side from the floorplan to global route, six
+threads each, all with the halo and the leaf rule:
+
+* A: two repeaters a net, one in each channel beside lane 1 (or 5) at the
+  same height within 48 um of the band, joined by one M6 run. Global route
+  was still removing overflow after 39 of its 60 extra passes (48 minutes)
+  and was stopped. The column 1 to 2 channel then holds 343 repeaters
+  within 48 um of the band beside lane 1's and lane 2's pin traffic, and
+  every crossing net climbs it as well.
+* B: one repeater a net in the column 0 to 1 channel, spread over the whole
+  lane row's height, as before, but now also for the nets to lanes 0 and 4
+  (664 crossings, 343 north and 321 south). Global route: overflow 0 after
+  22 extra passes (5b2a5a4: 28). Repair on global-route wires then
+  inserted 704 buffers on 570 nets for slew (8 capacitance misses) and
+  18,044 + 512 hold buffers at the 40 ps margin: 15,190 endpoints were
+  under it on placement estimates.
+* B2: B with a hold margin of 15 ps, from B's clock-tree database.
+
+Before these, a first version of A put its second repeater in the band just
+east of the halo, under lane 1's pin window; it was stopped before the tree
+when that was seen. Two false starts in the tree stage were stopped after
+it and not judged:
+
+* The first version of the leaf rule moved any sink to the nearest leaf of
+  any clock net. It moved two clock gates' clock pins from the tree of
+  ``clk`` to leaves of ``clk_regs``, which put 512 registers each about
+  110 ps late: the register clock spread over 162 ps at SS after the tree,
+  against 48 ps at 5b2a5a4. The rule now moves only registers, and only to a
+  leaf of the same clock net (one register moved, spread 46.7 ps).
+* That run had also dropped the builder's dummy loads
+  (``-dont_use_dummy_load``). The tree then had 917 clock cells for about
+  1,500; since the spread came from the leaf rule, whether the tree needs
+  its dummy loads was not settled, and they were kept.
