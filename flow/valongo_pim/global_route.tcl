@@ -42,7 +42,8 @@ if {$overflow > 0} {
 # Hold is repaired on placement estimates. On the global-route estimate, repair of 1,282 hold
 # endpoints (-82.6 ps) made no step in 20 minutes, and what is left is measured by sign-off. At ea6b09f
 # a margin of 5 ps left -46.7 ps at FF on 1,107 endpoints after extraction, where the routed clock
-# spreads more than the estimate, so the margin is 40 ps.
+# spreads more than the estimate. A margin of 40 ps put 18,044 hold buffers on 15,190 endpoints, and the
+# incremental global route after them had not ended in 70 minutes; 15 ps took 2,199 and routed in 3.
 #
 # Slew is repaired without margin. With 30% on slew and 20% on capacitance the router's incremental
 # update stopped in the setup repair that followed with GRT-0229 (an edge usage of 65535).
