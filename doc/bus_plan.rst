@@ -391,8 +391,10 @@ where the column 0 stations sit.
      - 662
      - 331 over each lane
 
-The table gives the plan's counts. The routed build has one repeater on each
-of 642 crossing nets.
+The table gives the plan's counts. The flow gives a repeater to every signal
+net of at most 24 pins whose driver and loads lie on opposite sides of the
+keep-out: 664 nets from f8cdc40 on, the nets from the east to lanes 0 and
+4's bus pins among them (642 at 124ca2e, which left those out).
 
 At every second M6 track (128 nm) 331 wires take 42.4 um of the lane's
 height, and the top's M6 straps over the lane (0.672 um in every 10.8 um)
@@ -400,8 +402,13 @@ add 2.6 um. These are the plan's figures for an M6 run.
 
 Left to itself, global routing kept these wires in the lane edges next to
 the band and overflowed there. Each crossing net therefore gets one
-BUFx4 repeater (``column_0_crossing_*``) in the channel between columns 0
-and 1, placed after global placement. The repeaters alternate between the
+repeater (``column_0_crossing_*``, BUFx4 up to 5b2a5a4, BUFx6f from
+f8cdc40) in the channel between columns 0 and 1, placed after global
+placement. From f8cdc40 the rows stop 2.16 um short of the keep-out's east
+and west edges and leave out the two 2 um slivers of band beside it: up to
+5b2a5a4 repair put about 216 further repeaters of these nets in those
+slivers, and the router then detoured round them
+(``runs/valongo_pim/crossing.rst``). The repeaters alternate between the
 north and the south lane row and are spaced evenly over the row's height,
 so the runs over lanes 1 and 5 are spread over the whole lane instead of its
 band edge. A bit thus runs from the root station up or down to its
@@ -432,6 +439,15 @@ west of the keep-out. The repeater adds no register stage.
      - M7 13,532 um, M6 5,201 um, M3 1,517 um, M5 615 um
    * - wire over lane 5
      - M7 8,579 um, M6 5,561 um, M3 1,501 um, M5 621 um
+
+On the routed f8cdc40 database the report counts 663 repeaters (342 north
+from y = 176.985 to 276.345 um, 321 south from 11.475 to 110.565 um, all at
+x = 83.376 to 83.916 um), driver to repeater 37.4 to 216.8 um (mean 97.5)
+and repeater to farthest load 4.9 to 185.0 um (mean 110.4), with 3,997 um
+of M6 and 8,017 um of M7 over lane 1. It fails there: 21 crossing wires
+end 56 nm inside lane 1's M5 obstruction near its pin window (x = 157 to
+158 um), although sign-off's drc passes on the same build. The table above
+stays that of 124ca2e until the report passes again.
 
 The ASAP7 row is 0.27 um, so the repeaters fill one or two rows apart. Over
 lanes 1 and 5 the router took M7 for more of the run than M6. The M3 and M5

@@ -32,17 +32,22 @@ lane, detailed route, stopped         drt         n/a       n/a       n/a       
 lane, port buffers spread, 45%        drt         -0.3      -0.3      +7.3 FF    4,228       21,244  pim_lane/route.rst
 lane, Vt-swap ECO, sign-off           signed off  +17.8     0         +7.1 SS    4,228       20,213  pim_lane/signoff_482b209.txt
 top, first clock tree                 cts         -135.4    -3,468    -59.8 FF   not taken   69,614  none (open)
-top, e5da5fb, routed lane views      cts         -184.7    -2,039    -38.9 FF   8,860       68,593  valongo_pim/route.rst
+top, e5da5fb, routed lane views       cts         -184.7    -2,039    -38.9 FF   8,860       68,593  valongo_pim/route.rst
 top, fences and scan order            cts         +2.8      0         +8.2 FF    7,780       55,351  valongo_pim/route.rst
 top, column 0 repeaters               cts         +5.8      0         +8.1 FF    7,823       55,546  valongo_pim/route.rst
 top, column 0 repeaters, overflow 0   grt         n/a       n/a       n/a        not taken   n/a     valongo_pim/route.rst
-top, repair in one window, overflow 0 grt         -130.6    -1,204    -65.5 FF   8,000       56,236  valongo_pim/route.rst
+top, one repair window, overflow 0    grt         -130.6    -1,204    -65.5 FF   8,000       56,236  valongo_pim/route.rst
 top, routed, b49321d                  final       -10.9     -10.9     -38.7 FF   8,000       56,236  valongo_pim/route.rst
 top, names apart, 60 GR passes        final       +6.4      0         -46.7 FF   7,999       56,215  valongo_pim/route.rst
 top, new grid, M2-M5 clock estimate   cts         +1.9      0         -61.3 FF   7,919       56,822  valongo_pim/clock.rst
 top, same, slew margins at GR         grt         n/a       n/a       n/a        not taken   n/a     valongo_pim/clock.rst
 top, new grid, M6 clock estimate      cts         +0.8      0         +8.7 FF    7,856       55,918  valongo_pim/clock.rst
 top, new grid, overflow 0, 28 passes  grt         -917.0    -9,780    -525.4 FF  8,043       56,667  valongo_pim/clock.rst
+top, halo, two crossing repeaters     grt         n/a       n/a       n/a        not taken   n/a     valongo_pim/crossing.rst
+top, halo, one crossing repeater      cts         +0.8      0         +9.0 FF    7,925       56,341  valongo_pim/crossing.rst
+top, same, hold margin 40 ps          grt         n/a       n/a       n/a        not taken   n/a     valongo_pim/crossing.rst
+top, same, hold margin 15 ps          grt         -63.2     -666      -119.7 FF  8,279       59,246  valongo_pim/crossing.rst
+top, routed, f8cdc40                  final       -50.5     -332.7    -80.4 FF   8,279       59,246  valongo_pim/crossing.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros
@@ -57,4 +62,7 @@ global-route row stopped with GRT-0229 in its setup repair. The new grid's
 global-route row is on global-route parasitics, on which the register clock
 spread 560 ps at SS (179 ps at 124ca2e); on placement estimates its latest
 register clock came at 565 ps, as after the tree.
-The choice of COLUMNS is recorded in sizing.rst.
+The two-repeater row was stopped with overflow left after 39 extra passes,
+and the 40 ps hold margin row after 70 minutes in the incremental global
+route that followed its 18,556 hold buffers. The choice of COLUMNS is
+recorded in sizing.rst.

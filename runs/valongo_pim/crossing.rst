@@ -77,7 +77,19 @@ threads each, all with the halo and the leaf rule:
   inserted 704 buffers on 570 nets for slew (8 capacitance misses) and
   18,044 + 512 hold buffers at the 40 ps margin: 15,190 endpoints were
   under it on placement estimates.
-* B2: B with a hold margin of 15 ps, from B's clock-tree database.
+  The incremental global route after that repair had not ended after 70
+  minutes and was stopped.
+* B2: B with a hold margin of 15 ps, from B's clock-tree database: 2,199
+  hold buffers, and the incremental global route ended in 3 minutes with no
+  overflow. On global-route parasitics: setup -63.2 ps at SS (TNS -666 ps),
+  hold -119.7 ps at FF, register clock spread 193 ps at SS (5b2a5a4 at the
+  same stage: -917 ps, -525 ps, 560 ps; 124ca2e: 179 ps). B2 is the
+  committed flow (f8cdc40) and went on to detailed route inside
+  ``make signoff``.
+
+After the tree, before routing (B and B2 alike): register clock spread
+46.3 ps at SS, setup +0.8 ps, hold +9.0 ps at FF on placement estimates,
+one register moved off leaf ``clknet_leaf_63_clk_regs``.
 
 Before these, a first version of A put its second repeater in the band just
 east of the halo, under lane 1's pin window; it was stopped before the tree
@@ -94,3 +106,39 @@ it and not judged:
   (``-dont_use_dummy_load``). The tree then had 917 clock cells for about
   1,500; since the spread came from the leaf rule, whether the tree needs
   its dummy loads was not settled, and they were kept.
+
+Routed and signed off (make signoff at f8cdc40)
+-----------------------------------------------
+
+B2 went on to detailed route (0 markers after 5 optimization passes, 72
+minutes at 12 threads) and to sign-off (``signoff_f8cdc40.txt``):
+
+====================================  ================  ================  ================
+figure                                ea6b09f           5b2a5a4           f8cdc40
+====================================  ================  ================  ================
+setup, SS                             +6.4 ps           -885 ps           -50.5 ps
+hold, FF                              -46.7 ps          -462 ps           -80.4 ps
+slew misses, SS (worst)               641 (1.29 ns)     894 (2.86 ns)     864 (0.82 ns)
+port skew, SS                         107 ps            480 ps            120 ps
+clock slew, TT                        97 ps             1,177 ps          110 ps
+static drop VDD / VSS                 9.83 / 8.10%      1.76 / 1.53%      1.235 / 1.285%
+detailed route markers                0                 2                 0
+====================================  ================  ================  ================
+
+The IR drop now passes: its worst point is lane 7 on VDD and a clock buffer
+at the band's south edge on VSS, away from the keep-out. What is left:
+
+* Worst setup path: column station 3's command register ``out_row[1]`` to
+  ``u_lane0/op_row[1]``. Synthesis merged the column stations' command
+  registers, so one register in column 3 drives lane 0 across the keep-out
+  (``doc/bus_plan.rst``, Command bus).
+* Worst hold path at FF: ``u_lane1/drain_data[87]`` into drain station 1.
+  Its clock gate ``g_drain[1].u_drain_station.u_data_gate`` (x = 148 um) is
+  on leaf ``clknet_leaf_8_clk``, whose buffer stands at x = 89.7 um west of
+  the keep-out together with drain station 0's gate: the leaf rule moves
+  registers only, so the gate's clock arrives 127 ps after that buffer at
+  FF. The next step is to apply the rule to clock gates too, on leaves of the
+  same clock net.
+* The bus report (``make valongo_pim-bus-report``) on this database fails:
+  21 crossing wires end 56 nm inside lane 1's M5 obstruction near its pin
+  window (x = 157 to 158 um); sign-off's drc passed on the same GDS.
