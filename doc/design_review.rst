@@ -183,8 +183,11 @@ are named by their plusarg.
        24.5 ps on M2 to M7; only the mean moved. The stations next to the
        keep-out came latest (drain station 1 by 102 ps), so the spread
        comes from the clock's route, not its layer
-       (``runs/valongo_pim/clock.rst``).
-     - top routed clock spread
+       (``runs/valongo_pim/clock.rst``). At f8cdc40, with no register leaf
+       across the keep-out, port skew fell from 480 to 120 ps; the leaf that
+       still crosses it clocks drain station 1's clock gate, which sets the
+       worst hold path (``runs/valongo_pim/crossing.rst``).
+     - top routed clock spread; make signoff at f8cdc40
      - open
    * - G3
      - The column 0 nets that return to the band in the 10.1 um channel
@@ -192,16 +195,25 @@ are named by their plusarg.
        free once the M7 straps take a third.
      - medium
      - Global route of the new grid decides; the crossing is routed by the
-       router, not by hand.
-     - top global route
+       router, not by hand. At 5b2a5a4 the route ended without overflow,
+       but only by detours (a crossing net of about 700 um, 2.86 ns slew),
+       because repair had put 216 crossing repeaters in the 2 um slivers
+       beside the keep-out. From f8cdc40 rows stop 2.16 um short of the
+       keep-out and leave the slivers out: global route then had no
+       overflow after 22 passes, detailed route no marker, and the worst
+       crossing slew fell to 0.77 ns (``runs/valongo_pim/crossing.rst``).
+       The bus report still finds 21 crossing wires ending 56 nm inside
+       lane 1's M5 obstruction.
+     - top global route; make signoff at f8cdc40
      - open
    * - G4
      - The north M7 crossing of 1,100 wires, east of the keep-out, fits at
        full track pitch only (68 to 84% of the free M7 tracks) once the
        straps take their share.
      - medium
-     - As G3.
-     - top global route
+     - As G3. At f8cdc40 global route ends with no overflow (M7 15% used
+       over the die) and detailed route with no marker.
+     - top global route; make signoff at f8cdc40
      - open
    * - G5
      - The 1.5% is taken of 0.7 V. At 0.63 V and the same power the
