@@ -31,7 +31,7 @@ endef
 
 # SYNTHESIS
 # The platform sets DONT_USE_CELLS itself, so the list is given on make's command line to override it.
-$(VALONGO_PIM_BUILD)/1_synth.stamp: $(VALONGO_PIM_RTL) $(VALONGO_PIM_FLOW)/config.mk $(VALONGO_PIM_FLOW)/synth_keep.tcl $(VALONGO_PIM_ROOT)/flow/constraints/valongo_pim.sdc $(VALONGO_PIM_LANE_FILES) valongo_pim-force
+$(VALONGO_PIM_BUILD)/1_synth.stamp: $(VALONGO_PIM_RTL) $(VALONGO_PIM_FLOW)/config.mk $(VALONGO_PIM_ROOT)/flow/constraints/valongo_pim.sdc $(VALONGO_PIM_LANE_FILES) valongo_pim-force
 	$(valongo_pim_stamp)
 
 $(VALONGO_PIM_BUILD)/1_synth.v: $(VALONGO_PIM_BUILD)/1_synth.stamp

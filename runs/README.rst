@@ -54,6 +54,9 @@ top, same, 125 detours                grt         -1,546.8  -32,208   -138.8 FF 
 top, same, no register keep (S)       grt         n/a       n/a       n/a        not taken   n/a     valongo_pim/crossing.rst
 top, same, buffers to driver (X)      grt         -524.9    -14,496   -321.6 FF  8,186       58,777  valongo_pim/crossing.rst
 top, S, clock NDRs off (S2)           grt         -173.2    -1,216    -76.3 FF   8,267       59,172  valongo_pim/crossing.rst
+top, S2 routed (scratch)              final       -107.4    -683      -53.6 FF   8,267       59,172  valongo_pim/crossing.rst
+top, S2 with leaf copies (T)          grt         -26.6     -46       -75.8 FF   8,274       59,226  valongo_pim/crossing.rst
+top, T, long clock wires split (U)    grt         -160.0    -510      -77.8 FF   8,238       58,740  valongo_pim/clock.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros

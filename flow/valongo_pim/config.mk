@@ -20,8 +20,10 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_HIERARCHICAL = 0
-# One command register per broadcast station (the script says why).
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/valongo_pim/synth_keep.tcl
+# Synthesis merges the broadcast stations' equal command registers. A keep on one register per
+# station (743a893) spread the register clock to 101 ps at the tree and left 125 detoured nets at
+# global route, and the setup path it was for is mended by the ECO stage's swaps, so there is none
+# (runs/valongo_pim/crossing.rst).
 
 # The stock adder map builds the 32-bit status counters as ripple chains of half adders, about 1.4 ns
 # at the slow corner. Without it ABC maps them with carry lookahead.

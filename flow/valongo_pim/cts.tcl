@@ -71,23 +71,27 @@ proc keepout_side {box} {
   if {$x > $::keepout_east} { return east }
   return ""
 }
-# A register moves only to a leaf of the same clock net (the name after clknet_leaf_<n>_), so that it
-# keeps its clock gate and its level in the tree. A clock gate on such a leaf moves by the same rule:
-# at f8cdc40 the gates of drain station 1 and column station 1 (x = 148 um) hung on two leaves of clk
-# whose buffers stood at x = 89.7 um west of the keep-out, and their registers were clocked about
-# 120 ps late on the route (hold -80.4 ps at FF into drain station 1, port skew 119.8 ps at column
-# station 1, clock slew 110 ps). Buffers and the builder's dummy loads stay where they are.
+# The registers and clock gates on the far side get a leaf of their own: a copy of their leaf buffer,
+# fed by the same parent net and placed at their centre, so that they keep their clock gate and their
+# level in the tree and are clocked over a short wire on their own side. At f8cdc40 the gates of drain
+# station 1 and column station 1 (x = 148 um) hung on two leaves of clk whose buffers stood at
+# x = 89.7 um west of the keep-out, and their registers were clocked about 120 ps late on the route
+# (hold -80.4 ps at FF into drain station 1, port skew 119.8 ps at column station 1). Moving such a
+# sink to the nearest other leaf of its clock net on its own side, the rule at 743a893, put drain
+# station 0's out_valid register on clknet_leaf_63_clk_regs, 178 ps of wire away at SS on the global
+# route, the worst setup path of that run (runs/valongo_pim/crossing.rst, trial S2). Buffers and the
+# builder's dummy loads stay where they are.
 set leaves {}
 foreach net [$block getNets] {
   if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
-  lappend leaves [list $net [keepout_side [[$driver getInst] getBBox]] [centre [[$driver getInst] getBBox]] $root]
+  lappend leaves [list $net [keepout_side [[$driver getInst] getBBox]] $driver]
 }
 set moved 0
 set split {}
 foreach leaf $leaves {
-  lassign $leaf net side - root
+  lassign $leaf net side driver
   if {$side eq ""} continue
   set far {}
   foreach iterm [$net getITerms] {
@@ -96,31 +100,32 @@ foreach leaf $leaves {
     if {$sink_side ne "" && $sink_side ne $side} { lappend far $iterm }
   }
   if {![llength $far]} continue
-  lappend split "[$net getName] ([llength $far])"
+  set xs {}
+  set ys {}
   foreach iterm $far {
     lassign [centre [[$iterm getInst] getBBox]] x y
-    set best ""
-    set best_distance 0
-    foreach other $leaves {
-      lassign $other other_net other_side other_location other_root
-      if {$other_root ne $root || $other_side ne [keepout_side [[$iterm getInst] getBBox]]} continue
-      lassign $other_location ox oy
-      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $other_net
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      puts "leaf [$net getName]: no leaf of $root on the [keepout_side [[$iterm getInst] getBBox]] side of the keep-out for [[$iterm getInst] getName], left"
-      continue
-    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set location [list [expr {round([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {round([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  set driver_inst [$driver getInst]
+  set name clkbuf_split_[llength $split]
+  set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  set copy_net [odb::dbNet_create $block clknet_split_[llength $split]]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  $copy setLocation {*}$location
+  $copy setPlacementStatus PLACED
+  foreach iterm $far {
     $iterm disconnect
-    $iterm connect $best
+    $iterm connect $copy_net
     incr moved
   }
+  lappend split "[$net getName] ([llength $far]) to $name at [join [lmap value $location {format %.1f [expr {$value / double($dbu)}]}] {, }] um"
 }
-puts "leaves across the keep-out: [llength $split][expr {[llength $split] ? " ([join $split {, }])" : ""}], $moved registers and clock gates moved to a leaf on their own side"
+puts "leaves across the keep-out: [llength $split][expr {[llength $split] ? " ([join $split {; }])" : ""}], $moved registers and clock gates moved to a copy of their leaf buffer on their own side"
 set_propagated_clock [all_clocks]
 
 # Register tree padding goes between the clk port net and the tree that the builder hung on it.

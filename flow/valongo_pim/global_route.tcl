@@ -8,6 +8,21 @@ read_constraints_after_tree
 set report_dir $build/reports
 file mkdir $report_dir
 
+# CLOCK NON-DEFAULT RULES
+# The tree builder gives its upper clock nets double width and spacing. With them, the route after
+# repair at 61dd114 without the register keep stopped with GRT-0228 (an edge usage of 65535), and
+# with the keep it left 125 detours; with the rules taken off here the same placement routed with no
+# overflow and 30 detours (runs/valongo_pim/crossing.rst, trials S and S2). The tree is estimated
+# without them, so its balance doesn't rest on them.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "non-default rules taken off $ndr_nets nets"
+
 # LAYERS
 # Signals route on M2 to M7 and the clock on M4 to M7. Over the lanes only M6 and M7 are free,
 # and M8 and M9 carry supply alone. The clock on M6 and M7 alone, the layer that the tree is

@@ -81,6 +81,65 @@ slew and arrives 480 ps after the register mean. The tree builder clusters
 sinks with no regard to the keep-out, and the route then goes round it on
 the lowest layers.
 
+Clock on the first global route, trial S2 (61dd114)
+---------------------------------------------------
+
+The tree of trial S2 (``runs/valongo_pim/crossing.rst``: no register keep,
+clock non-default rules off) was read in a separate session: its
+database after tree repair, global route alone (no repair), and each leaf
+net's registers timed at SS on the placement estimate and on the
+global-route estimate (671 leaf nets; analysis script in the scratch tree,
+not committed).
+
+========================  ==================  ==================
+register clock at SS      placement estimate  global-route estimate
+========================  ==================  ==================
+earliest                  474.7 ps            525.1 ps
+mean                      494.1 ps            564.5 ps
+latest                    521.0 ps            668.6 ps
+========================  ==================  ==================
+
+Per leaf, the route adds +40.3 to +150.2 ps (median +56.7, 90th percentile
++105.7). The late leaves are not scattered: they are the clock gates fed by
+one net of the gate tree, ``clknet_1_1_0_clk``, a BUFx16f at (220.6, 143.1)
+um driving five leaf buffers from x = 89.7 um (west of the keep-out) to the
+north strip at y = 282 um, 306 um of pins' half perimeter and 640 um of
+global-route guides, with no buffer on it. Mean difference by gated clock:
+column station 0 +145.1 ps (its leaf buffer is the one west of the
+keep-out), the write skid's two clocks +107 to +109 ps, the root station
++101.1 ps, columns 2 and 3 +91 to +94 ps, dispatch FIFO entry 2 +95.2 ps;
+the gates on the other level-1 net (merge FIFO, drain stations 1 to 3,
+column station 1) +43 to +70 ps, drain station 0 +107.2 ps behind a
+314 um net (``max_length5034``). The builder's own repair of long clock
+wires had split only two nets ("Found 2 long wires. Inserted 3 buffers in
+2 nets."). An unbuffered net's delay grows with the square of its length,
+so the route's detour round the keep-out and over the north lane row
+costs these subtrees far more than the estimate's straight lines.
+
+Trial U (scratch tree, T with ``repair_clock_nets -max_wire_length 100``
+after the builder, so that no clock wire runs more than 100 um unbuffered)
+split 10 more nets with 14 buffers. On the same global-route reading its
+leaves' difference from the estimate became far more even (+33 to +65 ps
+for all but the gates west of the keep-out: drain station 0 +103.2 ps,
+column station 0 +77.5 ps), and the route's register mean fell from
+564.5 to 538.8 ps. But the tree's own balance on the estimate, which pads
+early clock gates and cannot pull late ones in, ended at a spread of
+91.8 ps (T: 47.3 ps), and the global-route stage read setup -160.0 ps,
+hold -77.8 ps at FF (TNS -3,507 ps) and a register spread of 203.7 ps:
+worse than T on each figure, so it was not routed.
+
+Trial V (scratch tree) is U with a balance step on global-route parasitics
+after the first route: clock gates whose registers are more than 10 ps
+ahead of the register mean, and lane branches more than 6 ps ahead of
+their target, get BUFx2 stages, in two rounds with an incremental route
+after each. Its first run balanced (26 stages: register earliest 497.2,
+mean 545.7, latest 621.8 ps at SS against 504.1, 538.8 and 678.3 ps
+before; lane pins from -38.3 to -10.1 ps to within -7.1 to +15.3 ps of
+their targets), then stopped in the repair that follows with ``[ERROR
+EST-0104] inconsistent parasitics state``: the stages were made in the
+database, outside the resizer. It is run again with a placement estimate
+of every net after the step.
+
 Next
 ----
 

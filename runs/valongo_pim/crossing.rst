@@ -236,3 +236,48 @@ one the leaf rule moved a register onto (178 ps of wire into it at SS),
 crosses the keep-out through a crossing repeater and a 308 ps repair
 buffer, and ends at the merge FIFO's clock gates. It was not routed further;
 of the configurations tried since f8cdc40 it is the nearest to routable.
+
+S2 routed (scratch tree, 61dd114 flow with the two changes)
+------------------------------------------------------------
+
+S2's global-route database was taken on through the flow's detailed route,
+ECO, fill and final stages in its scratch tree. The detailed route ended with
+0 violations in 40 minutes on 12 threads (f8cdc40's took 72). The ECO
+stage's swaps (70 on the lane clock branches, 1,704 for hold, 38 for setup)
+took setup from -189.8 to -107.4 ps at SS and hold from -67.1 to -53.6 ps
+at FF; the final stage reads setup -107.4 ps (TNS -683.2 ps), hold
+-53.6 ps at FF and -16.9 ps at SS, register clock mean 573.0 ps and spread
+143.3 ps at SS on the route's extraction.
+
+The worst setup path is the one read at global route: drain station 0's
+``out_valid`` on ``clkbuf_leaf_63_clk_regs`` (162.2 ps in that leaf buffer
+and its wire at SS, the register moved there by the leaf rule), a column 0
+crossing repeater and a 293.3 ps ``BUFx12f`` repair buffer, into the merge
+FIFO's clock gate enables. The worst hold path at FF runs from drain station
+3 into merge FIFO entry 5, whose clock comes through ``clkbuf_1_1_0_clk``
+and ``clkbuf_leaf_3_clk`` (89.8 ps at FF on that one net): the long,
+unbuffered net of the gate tree described in ``runs/valongo_pim/clock.rst``.
+No sign-off run was made of this database.
+
+Trial T: S2 with a leaf copy for the far sinks (the committed flow)
+-------------------------------------------------------------------
+
+T is S2 with the clock tree's leaf rule changed: a register or clock gate
+whose leaf buffer stands on the other side of the keep-out no longer moves
+to the nearest other leaf of its clock net, but gets a copy of its own leaf
+buffer, fed by the same parent net and placed at the centre of the sinks it
+takes (``flow/valongo_pim/cts.tcl``). At the tree three leaves were split,
+each for one sink (``clkbuf_split_0`` to ``_2`` at x = 139 to 149 um), and
+the register spread was 47.3 ps at SS, hold +9.0 ps at FF after tree repair
+with 5,168 hold buffers.
+
+Global route (32 minutes): no overflow after 20 passes, 10 detours (the
+longest a column 0 crossing net, 367 um for 116 um of pins; S2 had 30),
+setup -26.6 ps at SS (TNS -46.1 ps; S2 -173.2 ps), hold -75.8 ps at FF
+(TNS -904.1 ps) and -9.8 ps at SS, register clock spread 162.7 ps at SS on
+the global-route estimate. The worst setup path is now a port-to-port path
+(``cmd_data[0]`` to ``cmd_ready``) counted from the dispatch FIFO's
+register clock, which the long gate-tree net ``clkbuf_1_1_0_clk`` makes
+late. The synthesis keep is out and the clock non-default rules come off at
+global route; with the leaf copy this is the committed flow, and it was
+taken on to detailed route.
