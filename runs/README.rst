@@ -57,6 +57,9 @@ top, S, clock NDRs off (S2)           grt         -173.2    -1,216    -76.3 FF  
 top, S2 routed (scratch)              final       -107.4    -683      -53.6 FF   8,267       59,172  valongo_pim/crossing.rst
 top, S2 with leaf copies (T)          grt         -26.6     -46       -75.8 FF   8,274       59,226  valongo_pim/crossing.rst
 top, T, long clock wires split (U)    grt         -160.0    -510      -77.8 FF   8,238       58,740  valongo_pim/clock.rst
+top, T routed (scratch)               final       +0.2      0         -86.6 FF   8,274       59,226  valongo_pim/crossing.rst
+top, U with route clock balance (V)   grt         n/a       n/a       n/a        not taken   n/a     valongo_pim/clock.rst
+top, T, copies fed on own side (T2)   grt         -10.5     -20       -46.1 FF   8,230       58,695  valongo_pim/crossing.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros
@@ -74,4 +77,7 @@ register clock came at 565 ps, as after the tree.
 The two-repeater row was stopped with overflow left after 39 extra passes,
 and the 40 ps hold margin row after 70 minutes in the incremental global
 route that followed its 18,556 hold buffers. The choice of COLUMNS is
-recorded in sizing.rst.
+recorded in sizing.rst. The V row stopped in its global route's setup repair with
+GRT-0228. The scratch rows (S2, T) were routed in scratch trees from the
+flow of their commit plus the change named; their final figures are the
+flow's own reading, not a sign-off run.

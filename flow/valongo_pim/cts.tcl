@@ -86,12 +86,12 @@ foreach net [$block getNets] {
   if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
-  lappend leaves [list $net [keepout_side [[$driver getInst] getBBox]] $driver]
+  lappend leaves [list $net [keepout_side [[$driver getInst] getBBox]] $driver $root]
 }
 set moved 0
 set split {}
 foreach leaf $leaves {
-  lassign $leaf net side driver
+  lassign $leaf net side driver root
   if {$side eq ""} continue
   set far {}
   foreach iterm [$net getITerms] {
@@ -109,12 +109,29 @@ foreach leaf $leaves {
   }
   set location [list [expr {round([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {round([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  # The copy is fed from the parent net of the nearest leaf of the same clock net on the sinks' side,
+  # so that its input wire doesn't cross the keep-out either: fed from its own leaf's parent west of
+  # the keep-out, the copy for drain station 1's out_valid came 141 ps late at FF on the global route
+  # (trial T, runs/valongo_pim/crossing.rst).
   set driver_inst [$driver getInst]
+  set feed [[$driver_inst findITerm A] getNet]
+  set sink_side [keepout_side [[[lindex $far 0] getInst] getBBox]]
+  set best_distance -1
+  foreach other $leaves {
+    lassign $other - other_side other_driver other_root
+    if {$other_root ne $root || $other_side ne $sink_side} continue
+    lassign [centre [[$other_driver getInst] getBBox]] ox oy
+    set distance [expr {abs($ox - [lindex $location 0]) + abs($oy - [lindex $location 1])}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set feed [[[$other_driver getInst] findITerm A] getNet]
+    }
+  }
   set name clkbuf_split_[llength $split]
   set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
   set copy_net [odb::dbNet_create $block clknet_split_[llength $split]]
   $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
+  [$copy findITerm A] connect $feed
   [$copy findITerm Y] connect $copy_net
   $copy setLocation {*}$location
   $copy setPlacementStatus PLACED
@@ -123,7 +140,7 @@ foreach leaf $leaves {
     $iterm connect $copy_net
     incr moved
   }
-  lappend split "[$net getName] ([llength $far]) to $name at [join [lmap value $location {format %.1f [expr {$value / double($dbu)}]}] {, }] um"
+  lappend split "[$net getName] ([llength $far]) to $name fed from [$feed getName] at [join [lmap value $location {format %.1f [expr {$value / double($dbu)}]}] {, }] um"
 }
 puts "leaves across the keep-out: [llength $split][expr {[llength $split] ? " ([join $split {; }])" : ""}], $moved registers and clock gates moved to a copy of their leaf buffer on their own side"
 set_propagated_clock [all_clocks]

@@ -137,8 +137,15 @@ mean 545.7, latest 621.8 ps at SS against 504.1, 538.8 and 678.3 ps
 before; lane pins from -38.3 to -10.1 ps to within -7.1 to +15.3 ps of
 their targets), then stopped in the repair that follows with ``[ERROR
 EST-0104] inconsistent parasitics state``: the stages were made in the
-database, outside the resizer. It is run again with a placement estimate
-of every net after the step.
+database, outside the resizer. Run again with a placement estimate of
+every net after the step, it passed that point, balanced the same way and
+then stopped in the setup repair with ``[ERROR GRT-0228] Horizontal edge
+usage exceeds the maximum allowed. (128, 319) usage=65534 limit=3300``,
+the router fault that trial S met without the step: the router's count
+of an edge ran below zero after the step's two incremental routes. A
+form that routes the whole design again after each round instead is
+written (not run). Trial W, the same step on T2's tree, was started beside
+it; its result is in the runs table when it ended.
 
 Next
 ----

@@ -279,5 +279,34 @@ the global-route estimate. The worst setup path is now a port-to-port path
 (``cmd_data[0]`` to ``cmd_ready``) counted from the dispatch FIFO's
 register clock, which the long gate-tree net ``clkbuf_1_1_0_clk`` makes
 late. The synthesis keep is out and the clock non-default rules come off at
-global route; with the leaf copy this is the committed flow, and it was
-taken on to detailed route.
+global route (committed at 4c25b4e), and T was taken on to detailed route.
+
+T routed (scratch tree): detailed route with 0 violations (50 minutes on
+12 threads beside three global-route trials). The ECO stage took setup
+from -66.3 to +0.2 ps at SS and hold from -114.5 to -86.6 ps at FF (1,084
+hold swaps, 23 setup swaps, 70 on the lane clock branches); the final stage
+reads setup +0.2 ps, hold -86.6 ps at FF (TNS -6,200.8 ps) and -34.5 ps at
+SS, register clock spread 177.4 ps at SS. Both worst hold paths end at a
+drain station's ``out_valid`` register launched from a lane's
+``drain_valid``: the copy made for drain station 1's (``clkbuf_split_2``)
+was fed from its own leaf's parent, ``clknet_3_3_0_clk_regs``, whose
+buffer stands at x = 235 um, so the copy's input wire crosses the keep-out
+(141.1 ps at FF at global route); and drain station 0's register, left
+alone on ``clknet_leaf_63_clk_regs`` at x = 89.7 um, is fed by the same
+parent across the keep-out (169.7 ps at FF in that buffer and wire on the
+route's extraction). No sign-off run was made of this database.
+
+Trial T2: the copy fed from a leaf on its own side
+--------------------------------------------------
+
+T2 feeds each copy from the parent net of the nearest leaf of the same
+clock net on the sinks' side of the keep-out (``clkbuf_split_2`` from
+``clknet_3_1_0_clk_regs``, the two clock-gate copies from
+``clknet_1_0_0_clk``). Tree: spread 51.9 ps at SS, hold +9.0 ps at FF after
+tree repair with 4,706 hold buffers. Global route: no overflow, 22 detours
+(the longest 494 um for 132 um of pins), setup -10.5 ps at SS (TNS
+-19.5 ps), hold -46.1 ps at FF (T: -75.8 ps) and -25.3 ps at SS, register
+clock spread 138.4 ps at SS (T: 162.7 ps). T2 is the committed flow and was
+taken on to detailed route. Drain station 0's ``out_valid`` still hangs
+alone on ``clknet_leaf_63_clk_regs`` west of the keep-out, fed from
+x = 235 um.
