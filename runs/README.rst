@@ -60,6 +60,7 @@ top, T, long clock wires split (U)    grt         -160.0    -510      -77.8 FF  
 top, T routed (scratch)               final       +0.2      0         -86.6 FF   8,274       59,226  valongo_pim/crossing.rst
 top, U with route clock balance (V)   grt         n/a       n/a       n/a        not taken   n/a     valongo_pim/clock.rst
 top, T, copies fed on own side (T2)   grt         -10.5     -20       -46.1 FF   8,230       58,695  valongo_pim/crossing.rst
+top, T2 with route clock balance (W)  grt         -53.9     -189      -113.7 FF  8,265       59,200  valongo_pim/clock.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros

@@ -144,8 +144,22 @@ usage exceeds the maximum allowed. (128, 319) usage=65534 limit=3300``,
 the router fault that trial S met without the step: the router's count
 of an edge ran below zero after the step's two incremental routes. A
 form that routes the whole design again after each round instead is
-written (not run). Trial W, the same step on T2's tree, was started beside
-it; its result is in the runs table when it ended.
+written; its run (W2, on T2's tree) was stopped unjudged once W had read
+worse.
+
+Trial W is the same step (incremental form) on T2's tree. It balanced in
+two rounds with 47 stages (register earliest 522.3, mean 566.5, latest
+722.2 ps at SS on the first route; 531.7, 574.5 and 658.6 ps after) and
+the global-route stage ended, with no router fault this time: no overflow,
+8 detours, but setup -53.9 ps at SS, hold -113.7 ps at FF (TNS -19,348 ps,
+T2 without the step: -46.1 ps and -2,428 ps) and a register spread of
+168.3 ps at SS. Hold repair runs on placement estimates, on which the
+padded gates now look late, so it put its buffers where the route does
+not need them; the worst hold path is a channel input (``rd_data[92]``
+into ``u_channel_if.beat_data[92]``, nine hold buffers on it already).
+A balance on the route would need hold repair on the route's parasitics
+too, which stalled before (``flow/valongo_pim/global_route.tcl``). Not
+taken on.
 
 Next
 ----
