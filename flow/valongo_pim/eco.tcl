@@ -19,9 +19,30 @@ set start [clock seconds]
 proc elapsed {} { return [expr {[clock seconds] - $::start}] }
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco_before.spef
+# Extraction drops the router's patches from the database it runs on, and this stage writes its
+# database, so the route is extracted by a session of its own that writes only the SPEF. With the
+# extraction in this session, the 4c25b4e route's sign-off run found no patch on any wire and failed
+# routing and drc on thousands of corner-spacing and via enclosure markers that the detailed route
+# had mended (32,781 of V1.M2.EN.2 alone).
+set extract_script $build/5_3_eco_extract.tcl
+set handle [open $extract_script w]
+puts $handle "# Written by flow/valongo_pim/eco.tcl, which runs it."
+puts $handle "source [file join [file dirname [info script]] session.tcl]"
+puts $handle "source [file join [file dirname [info script]] stage_report.tcl]"
+puts $handle {read_top_corners $build/5_2_detail_route.odb}
+puts $handle {define_process_corner -ext_model_index 0 X}
+puts $handle {extract_parasitics -ext_model_file $platform/rcx_patterns.rules}
+puts $handle {write_spef $build/5_3_eco_before.spef}
+close $handle
+file delete $build/5_3_eco_before.spef
+if {[catch {exec openroad -no_init -exit $extract_script > $build/logs/5_3_eco_extract.log 2>@1} message]} {
+  puts "FAIL ECO: extraction session failed ($message), see $build/logs/5_3_eco_extract.log"
+  exit 1
+}
+if {![file exists $build/5_3_eco_before.spef]} {
+  puts "FAIL ECO: extraction session wrote no $build/5_3_eco_before.spef"
+  exit 1
+}
 read_spef -corner slow $build/5_3_eco_before.spef
 read_spef -corner fast $build/5_3_eco_before.spef
 read_constraints_after_tree none
