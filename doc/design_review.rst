@@ -189,9 +189,17 @@ are named by their plusarg.
        worst hold path (``runs/valongo_pim/crossing.rst``). From 743a893 the
        rule moves clock gates too; that flow has been run to global route
        only, where the register clock spread was 305 ps against 193 ps at
-       f8cdc40, with 125 detoured nets (G3).
-     - top routed clock spread; make signoff at f8cdc40; top global route
-       at 743a893
+       f8cdc40, with 125 detoured nets (G3). From a97f624 a far-side sink
+       gets a copy of its leaf buffer fed on its own side; the routed
+       register clock then spread 148.9 ps at SS and port skew was
+       114.8 ps, set by drain station 0's ``out_valid`` register alone on a
+       leaf fed across the keep-out. On the first global route of that
+       tree, the gated subtrees behind one long gate-tree net came 90 to
+       145 ps later than the estimate and the rest 40 to 70 ps
+       (``runs/valongo_pim/clock.rst``); splitting long clock wires and a
+       balance on global-route parasitics both read worse.
+     - top routed clock spread; make signoff at f8cdc40 and at b0a9abc;
+       top global route at 743a893; trials U, V and W
      - open
    * - G3
      - The column 0 nets that return to the band in the 10.1 um channel
@@ -211,9 +219,12 @@ are named by their plusarg.
        detours of up to 994 um (-1,546.8 ps at SS): most join a repair
        buffer in the band east of the keep-out to one that repair put in the
        channel beside a crossing repeater, a crossing that the plan did not
-       place.
-     - top global route; make signoff at f8cdc40; top global route at
-       743a893
+       place. With the keep taken out and the clock's non-default rules off
+       (4c25b4e to a97f624), global route has 22 detours (494 um at most)
+       and detailed route ends with no violation; 975 slew misses remain,
+       the worst at crossing repeater inputs.
+     - top global route; make signoff at f8cdc40 and at b0a9abc; top
+       global route at 743a893
      - open
    * - G4
      - The north M7 crossing of 1,100 wires, east of the keep-out, fits at

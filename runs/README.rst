@@ -61,6 +61,7 @@ top, T routed (scratch)               final       +0.2      0         -86.6 FF  
 top, U with route clock balance (V)   grt         n/a       n/a       n/a        not taken   n/a     valongo_pim/clock.rst
 top, T, copies fed on own side (T2)   grt         -10.5     -20       -46.1 FF   8,230       58,695  valongo_pim/crossing.rst
 top, T2 with route clock balance (W)  grt         -53.9     -189      -113.7 FF  8,265       59,200  valongo_pim/clock.rst
+top, T2 routed, make signoff b0a9abc  final       -0.7      -0.7      -54.8 FF   8,230       58,695  valongo_pim/crossing.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros

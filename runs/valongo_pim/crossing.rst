@@ -310,3 +310,39 @@ clock spread 138.4 ps at SS (T: 162.7 ps). T2 is the committed flow and was
 taken on to detailed route. Drain station 0's ``out_valid`` still hangs
 alone on ``clknet_leaf_63_clk_regs`` west of the keep-out, fed from
 x = 235 um.
+
+T2 routed and signed off at b0a9abc
+-----------------------------------
+
+T2's route is the committed flow's (a97f624), and ``make signoff`` ran on it
+at b0a9abc (``runs/valongo_pim/signoff_b0a9abc.txt``,
+``runs/valongo_pim/own_checks_b0a9abc.txt``). Detailed route: 0 violations
+in 46 minutes on 12 threads. ECO (8836b1b's stage): setup -56.2 to -0.7 ps
+at SS, hold -82.7 to -54.8 ps at FF, 998 hold swaps, 22 setup swaps and 64
+on the lane clock branches; register clock spread 148.9 ps at SS on the
+route's extraction.
+
+The first sign-off run of this route (flow of a97f624, extraction inside the
+ECO session) failed routing (17 of 22 items: 491 corner-spacing markers on
+M2, 3,709 on M3 and more) and drc (32,781 of V1.M2.EN.2, 2,933 of M3.S.6),
+and lvs on nine M2 shapes of the database missing from the GDS, with the
+tool's note "no wire has a patch: extract_parasitics drops them, so write
+the database and the DEF before it". The ECO session extracted and then
+wrote its database, which fill and final carried on; f8cdc40 had no ECO
+stage and passed routing. From 8836b1b a session of its own extracts for
+the ECO, and in the run at b0a9abc routing (6 of 6) and drc (3 of 3) pass.
+The pending row that the first run's nine M2 shapes had been given then
+covered nothing, which is lvs's only failure in that run; the shapes were
+the lost patches, and the row was removed.
+
+The run's top sign-off: 25 checks pass; slack, clocks and electrical are
+open on their pending rows: setup -0.7 ps at SS on one output path
+(``cmd_data[2]`` to ``cmd_ready``), hold -54.8 ps at FF (493 endpoints, the
+worst into drain station 0's ``out_valid``, alone on a leaf fed across the
+keep-out), port skew 114.8 ps at the same register, clock slew 92.6 ps at
+TT at three merge FIFO registers, 975 slew misses at SS (the worst 0.71 ns
+at a crossing repeater's input). Own checks: scan shift, bus stages and the
+IR split pass; check-final fails on the lanes' clock pins (-4.2 to +27.1 ps
+at SS, -52.5 to +10.8 ps at FF); flat timing reads setup -20.9 ps at SS and
+hold -68.3 ps at FF. The bus report on this database fails on 23 crossing
+wires inside a lane's M5 obstruction (``runs/valongo_pim/bus_report_b0a9abc.txt``).

@@ -99,3 +99,17 @@ mends (743a893). In the hold rounds the timer once reported setup at
 -1,457.9 ps and -1,307.3 ps before it read -38.3 ps in the third round
 without any swap back; the stage report at the end, timed afresh, agrees
 with the last figures. That intermediate reading was not explained.
+
+Patches lost by the stage's extraction
+--------------------------------------
+
+The stage extracted the route in the same session that then wrote its
+database. Extraction drops the router's patches from the database it runs
+on, so every later stage carried a route without them, and the first
+sign-off run of a route through this stage (a97f624's flow) failed routing
+and drc on thousands of markers that detailed route had mended (32,781 of
+V1.M2.EN.2) and lvs on nine M2 shapes. From 8836b1b the stage has the route
+extracted by a separate OpenROAD session that writes only the SPEF, and the
+run at b0a9abc passed routing and drc (``runs/valongo_pim/crossing.rst``).
+On that route the stage took setup from -56.2 to -0.7 ps at SS and hold from
+-82.7 to -54.8 ps at FF.
