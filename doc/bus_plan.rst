@@ -446,8 +446,16 @@ x = 83.376 to 83.916 um), driver to repeater 37.4 to 216.8 um (mean 97.5)
 and repeater to farthest load 4.9 to 185.0 um (mean 110.4), with 3,997 um
 of M6 and 8,017 um of M7 over lane 1. It fails there: 21 crossing wires
 end 56 nm inside lane 1's M5 obstruction near its pin window (x = 157 to
-158 um), although sign-off's drc passes on the same build. The table above
-stays that of 124ca2e until the report passes again.
+158 um), although sign-off's drc passes on the same build. On the routed
+b0a9abc database (``runs/valongo_pim/bus_report_b0a9abc.txt``) it counts 663
+repeaters (342 north from y = 176.985 to 276.075 um, 321 south from 11.475
+to 110.565 um, at x = 83.376 to 83.916 um), driver to repeater 37.4 to
+208.2 um (mean 97.2) and repeater to farthest load 3.2 to 184.7 um (mean
+111.5), with 4,673 um of M6 and 8,094 um of M7 over lane 1, finds no top
+cell over a lane, and fails on 23 crossing wires inside a lane's M5
+obstruction (lane 1 at its pin window, and lanes 0 and 4). Sign-off's drc
+passes on that build too. The table above stays that of 124ca2e until the
+report passes again.
 
 The ASAP7 row is 0.27 um, so the repeaters fill one or two rows apart. Over
 lanes 1 and 5 the router took M7 for more of the run than M6. The M3 and M5
@@ -701,10 +709,16 @@ Open
   north strip (Valongo-PIM top level through placement, section Open). Both
   lengthen the M7 crossing of their stage.
 - Synthesis merged the column stations' operation registers into column 3's
-  (section Command bus). Whether to keep the merge, with its 645 um net to
-  lane 0, or to hold one register per column is not yet decided.
+  (section Command bus). A keep of one register per station (743a893)
+  spread the clock tree and sent 125 nets round detours at global route,
+  and was taken out at 4c25b4e, so on the b0a9abc route column 3's
+  registers again drive 21 command ends at each of the other six lanes.
+  Whether to keep the merge or to hold one register per column by another
+  means is not decided.
 - The column 0 stage from S1 to S2, the command net from column 3 and the
   drain return from column 0 have no timing of their own in this note. Flat
   timing with extracted parasitics gives them.
-- The figures are those of the routed build at 124ca2e. The report has not
-  yet run on a later build.
+- The figures are those of the routed build at 124ca2e. The report has
+  run on the routed f8cdc40 and b0a9abc builds and fails on both on
+  crossing wires inside a lane's obstruction, so the tables were not
+  replaced.
