@@ -86,18 +86,19 @@ $(eval $(call valongo_pim_stage,5_2_detail_route,detail_route,$(VALONGO_PIM_BUIL
 # On the route's own extraction: threshold-voltage swaps (the lanes' clock branches, hold, setup),
 # clock edits (a register leaf fed across the keep-out, a leaf over the clock slew limit, a late
 # branch's distant buffer), then buffer repair of slew, setup and hold, an incremental route of the
-# nets touched and the detailed router (runs/valongo_pim/eco.rst). Fill follows it.
+# nets touched and the detailed router (runs/valongo_pim/eco.rst).
 .PHONY: valongo_pim-eco
 valongo_pim-eco: $(VALONGO_PIM_BUILD)/5_3_eco.odb
 $(eval $(call valongo_pim_stage,5_3_eco,eco,$(VALONGO_PIM_BUILD)/5_2_detail_route.odb $(VALONGO_PIM_TREE_FILES)))
-$(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_eco.odb))
-# A second round of hold and setup repair on the ECO route's own extraction, off the path to final: on
-# the 84d274e route it met hold (+3.2 ps) and setup (+2.4 ps) on its own extraction, but its router
-# stopped with DRT-1231 when routing only the nets it touched, and the whole die routed again after
-# that ended with 34 violations (runs/valongo_pim/eco.rst).
+# A second round of hold repair on the ECO route's own extraction: buffers on failing hold paths become
+# delay cells of their own width, no cell is added or moved, and the whole die is routed again along the
+# same guides (runs/valongo_pim/eco.rst).
 .PHONY: valongo_pim-eco-hold
 valongo_pim-eco-hold: $(VALONGO_PIM_BUILD)/5_3_eco_hold.odb
 $(eval $(call valongo_pim_stage,5_3_eco_hold,eco_hold,$(VALONGO_PIM_BUILD)/5_3_eco.odb $(VALONGO_PIM_TREE_FILES)))
+# Nets named in the second round's last router markers are routed again on their own (runs/valongo_pim/eco.rst).
+$(eval $(call valongo_pim_stage,5_3_route_clean,route_clean,$(VALONGO_PIM_BUILD)/5_3_eco_hold.odb))
+$(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_route_clean.odb))
 
 # The final stage writes the database, DEF, netlist, SDC and SPEF together.
 $(VALONGO_PIM_BUILD)/final.stamp: $(VALONGO_PIM_BUILD)/5_4_fill.odb $(VALONGO_PIM_FLOW)/final.tcl $(VALONGO_PIM_COMMON) \

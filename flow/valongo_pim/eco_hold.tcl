@@ -1,13 +1,17 @@
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 
-# SECOND ECO ROUND: HOLD AND SETUP ON THE ECO ROUTE'S OWN EXTRACTION
+# SECOND ECO ROUND: HOLD BY DELAY CELLS IN PLACE, ON THE ECO ROUTE'S OWN EXTRACTION
 # The ECO stage repairs on the extraction of the route it starts from, but the nets that its clock edits
 # and its repair make are estimated from placement there, and the route then reads differently. On the
-# b0a9abc route, after the stage's route hold was -20.4 ps at FF (299 ps in all) into the channel
-# interface's command registers, whose clock comes from a buffer that the stage had moved
-# (runs/valongo_pim/eco.rst). This round repairs hold and setup again on the new extraction, legalizes
-# the new cells with every other cell locked, and routes again only the nets it touched.
+# 84d274e route, hold after the stage's route was -20.4 ps at FF: 46 rd_data and 9 cmd_data inputs into
+# the channel interface's registers, whose clock comes 25 to 45 ps after the register mean at every
+# corner (runs/valongo_pim/eco.rst). A first form of this round inserted 138 delay cells with
+# repair_timing; they went into the full rows under the north edge's pins, and the router kept 34
+# violations there. This form adds and moves no cell: a buffer on a failing hold path becomes the
+# delay cell of its own width (BUFx2 to HB2xp67, BUFx3 to HB3xp67, BUFx4 to HB4xp67, RVT), one at a
+# time from the path's start, until the endpoint has the margin. The route is then the ECO stage's
+# again: every wire taken off, the guides kept, and the whole die routed along them.
 read_top_corners $build/5_3_eco.odb
 set_thread_count 12
 set_top_rc
@@ -62,96 +66,121 @@ lassign [figures] setup_before hold_before
 puts [format "ECO hold before: setup %.1f ps at SS, hold %.1f ps (worst of SS and FF, both modes) (%d s)" \
   $setup_before $hold_before [elapsed]]
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# DELAY CELLS IN PLACE
+# Path objects go stale once a cell changes, so each mode's failing paths are read first, as endpoints
+# with the candidate cells on their data paths. A cell is swapped only where its worst setup slack at
+# SS is at least 30 ps, more than one swap costs.
+set hold_margin 5.0
+proc delay_twin {cell} {
+  if {![regexp {^BUFx([234])_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> size]} { return "" }
+  return [lindex [get_lib_cells */HB${size}xp67_ASAP7_75t_R] 0]
 }
-
-# REPAIR
-# The same repair as the ECO stage's, setup without buffer removal, then hold in both modes.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+proc output_slack {cell side} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "output"} continue
+    set slack [get_property $pin slack_$side]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 global_route -start_incremental -congestion_iterations 10 -allow_congestion
-if {$setup_before < 0} {
-  repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
+set swapped [dict create]
+set endpoints 0
+set unmet {}
+foreach mode {0 1} {
+  scan_enable $mode
+  set work {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+    set candidates {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [delay_twin $cell] eq ""} continue
+      lappend candidates $cell
+    }
+    lappend work [list [get_property $path endpoint] $candidates]
+  }
+  foreach item $work {
+    lassign $item endpoint candidates
+    incr endpoints
+    foreach cell $candidates {
+      if {[get_property $endpoint slack_min] >= $hold_margin} break
+      if {[delay_twin $cell] eq "" || [output_slack $cell max] < 30.0} continue
+      replace_cell $cell [delay_twin $cell]
+      dict set swapped [get_full_name $cell] $cell
+    }
+    set slack [get_property $endpoint slack_min]
+    if {$slack < 0} { lappend unmet [format "%s %.1f ps" [get_full_name $endpoint] $slack] }
+  }
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-scan_enable 1
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 scan_enable 0
-lassign [figures] setup_repaired hold_repaired
-puts [format "ECO hold after repair (new nets estimated): setup %.1f ps, hold %.1f ps (%d s)" $setup_repaired $hold_repaired [elapsed]]
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  lassign [dict get $before $name] master location
-  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+lassign [figures] setup_swapped hold_swapped
+puts [format "ECO hold: %d endpoints under %.0f ps, %d buffers made delay cells, setup %.1f ps, hold %.1f ps (%d s)" \
+  $endpoints $hold_margin [dict size $swapped] $setup_swapped $hold_swapped [elapsed]]
+if {[llength $unmet]} {
+  puts "ECO hold: left under 0 ps: [join $unmet {, }]"
 }
-detailed_placement -max_displacement {80 60}
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-# Those of new, resized or moved cells and of every cell that abuts one in its row.
+# No cell moved, so only the swapped cells' nets change pins; the global route takes them again and
+# then every net's wires go, the guides staying.
 set touched [dict create]
-set changed {}
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} continue
-  } else {
-    incr added
-  }
-  lappend changed $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+dict for {name cell} $swapped {
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { dict set touched [get_full_name $net] 1 }
   }
 }
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [expr {round(0.1 * $dbu)}]
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} continue
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x0 x1 other
-    if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach || $other eq $inst} continue
-    incr neighbours
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO hold: $added cells added, [llength $changed] new, resized or moved, $neighbours beside them, [dict size $touched] nets to route again ([elapsed] s)"
 global_route -end_incremental -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $report_dir/5_3_eco_hold_congestion.rpt
-global_connect
-puts "ECO hold: incremental global route done ([elapsed] s)"
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO hold: [dict size $touched] nets with new pins; wires of $destroyed nets taken off, guides kept ([elapsed] s)"
 
 # DETAILED ROUTE
-# Only the touched nets are routed first. If the router stops with DRT-1231 (a pin of an untouched net
-# that it ripped up has no access point, since it gives access points only to the pins of the nets it
-# routes), every net's wires are taken off, the guides kept, and the whole die is routed along them,
-# as the ECO stage does.
+# As in the ECO stage: if the router stops with DRT-1231 (a pin left without an access point), the nets
+# of that cell and of the cells around it are routed again, up to three times.
+proc reroute_around {pin_name} {
+  set block [ord::get_db_block]
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL"} { set inst [$block findInst $inst_name] }
+  if {$inst eq "NULL"} {
+    puts "FAIL ECO hold: no instance $inst_name for the pin the router could not reach"
+    exit 1
+  }
+  set box [$inst getBBox]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set nets [dict create]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
+    if {[$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  global_route -start_incremental -congestion_iterations 10 -allow_congestion
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion
+  puts "ECO hold: [dict size $nets] nets around $inst_name routed again"
+}
+set attempt 0
 set route_file $report_dir/5_3_eco_hold_route.log
-set mode touched
 while {1} {
   set failed [catch {tee -file $route_file [list detailed_route -droute_end_iter 24 \
     -output_drc $report_dir/5_3_eco_hold_drc.rpt -drc_report_iter_step 10 -verbose 1]} message]
@@ -159,17 +188,12 @@ while {1} {
   set route_log [read $handle]
   close $handle
   if {!$failed} break
-  if {$mode ne "touched" || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+  incr attempt
+  if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
     puts "FAIL ECO hold: detailed route stopped: $message"
     exit 1
   }
-  puts "ECO hold: the router found no access point for $pin_name; every net is routed again ([elapsed] s)"
-  set mode all
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
+  reroute_around $pin_name
 }
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_log]
 if {![llength $counts]} {
@@ -180,7 +204,7 @@ set violations [lindex $counts end]
 set routed [design_is_routed]
 check_placement -verbose
 write_db $build/5_3_eco_hold.odb
-puts "ECO hold: detailed route of the $mode nets done, $violations violations ([elapsed] s)"
+puts "ECO hold: detailed route done, $violations violations ([elapsed] s)"
 if {!$routed} {
   puts "FAIL ECO hold: not every net is routed"
   exit 1
@@ -192,10 +216,10 @@ read_spef -corner slow $build/5_3_eco_hold_after.spef
 read_spef -corner fast $build/5_3_eco_hold_after.spef
 read_constraints_after_tree none
 lassign [figures] setup_after hold_after
-puts [format "ECO hold after: setup %.1f ps at SS, hold %.1f ps, %d cells added (%d s)" \
-  $setup_after $hold_after $added [elapsed]]
+puts [format "ECO hold after: setup %.1f ps at SS, hold %.1f ps, %d delay cells (%d s)" \
+  $setup_after $hold_after [dict size $swapped] [elapsed]]
 report_stage 5_3_eco_hold [dict create setup_before $setup_before hold_before $hold_before \
-  added_cells $added rerouted_nets [dict size $touched] router_violations $violations]
+  delay_cell_swaps [dict size $swapped] nets_with_new_pins [dict size $touched] router_violations $violations]
 if {$violations > 0} {
   puts "OPEN ECO hold: $violations router violations left for sign-off's drc"
 }
