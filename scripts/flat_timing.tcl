@@ -346,6 +346,83 @@ if {$no_parasitics} {
   lappend clock_lines [format "top clk registers %s" [arrival_summary $top_registers]]
 }
 
+# PORT GROUPS
+# The lane's budgets count from the mean clock arrival at the lane's own registers: an input may
+# arrive 350 ps after it, and an output must leave the top 350 ps before the next edge. For each
+# group, the worst setup path through its pins at any lane is split where it enters or leaves the
+# lane (its first or last pin inside the lane, so the lane's side of the pin wire counts to the
+# lane): the top's part and the lane's part, each counted from that lane's register mean, add up
+# with the slack to the period. A group with no pins or no path fails the run (seen on a copy with
+# the broadcast group's pattern renamed).
+set group_lines {}
+if {!$no_parasitics} {
+  set period [get_property [get_clocks clk] period]
+  set lane_mean [dict create]
+  foreach lane $lanes {
+    if {![dict exists $arrivals $lane]} continue
+    set times {}
+    foreach pin [dict get $arrivals $lane] {
+      set time [get_property $pin arrival_max_rise]
+      if {[string is double -strict $time] && abs($time) < 1e9} { lappend times $time }
+    }
+    if {[llength $times]} {
+      dict set lane_mean $lane [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  set groups [list broadcast {bcast_*} input command {op_*} input control {rst_n lane_id* scan_en scan_in} input \
+    drain {drain_*} output]
+  foreach {group patterns direction} $groups {
+    set pins [get_pins -quiet [concat {*}[lmap lane $lanes {lmap pattern $patterns {string cat $lane / $pattern}}]]]
+    if {![llength $pins]} {
+      lappend failures "no pins in the lane port group $group"
+      continue
+    }
+    set path [lindex [find_timing_paths -path_delay max -through $pins -group_path_count 1] 0]
+    if {$path eq ""} {
+      lappend failures "no setup path through the lane port group $group"
+      continue
+    }
+    set slack [get_property $path slack]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set boundary ""
+    set previous_inside 0
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      set inside [expr {[lindex [split $name /] 0] in $lanes && [string first / $name] > 0}]
+      if {$direction eq "input" && $inside && $boundary eq ""} {
+        set boundary [list $name [get_property $point arrival]]
+      }
+      if {$direction eq "output" && $inside} {
+        set boundary [list $name [get_property $point arrival]]
+      }
+    }
+    if {$boundary eq ""} {
+      lappend failures "the worst path of the lane port group $group never enters a lane"
+      continue
+    }
+    lassign $boundary pin arrival
+    set lane [lindex [split $pin /] 0]
+    if {![dict exists $lane_mean $lane] || ![string is double -strict $arrival]} {
+      lappend failures "no register mean or no arrival for the lane port group $group at $pin"
+      continue
+    }
+    set mean [dict get $lane_mean $lane]
+    if {$direction eq "input"} {
+      set top [expr {$arrival - $mean}]
+      set inner [expr {$period - $top - $slack}]
+    } else {
+      set inner [expr {$arrival - $mean}]
+      set top [expr {$period - $inner - $slack}]
+    }
+    lappend group_lines [format "port group %-9s top %6.1f ps  lane %6.1f ps  slack %6.1f ps  at %s, %s to %s" \
+      $group $top $inner $slack $pin $start $end]
+  }
+  set stream [open $out_dir/port_groups.rpt w]
+  puts $stream [join $group_lines \n]
+  close $stream
+}
+
 # VERDICT
 set lines [list \
   "flat timing, corner $corner ($liberty_corner), mode $mode" \
@@ -355,7 +432,7 @@ set lines [list \
   [expr {$no_parasitics ? "annotation not checked, no parasitics" : $annotation_line}] \
   "setup WNS $setup_wns ps  TNS $setup_tns ps  worst slack $setup_worst ps" \
   "hold  WNS $hold_wns ps  TNS $hold_tns ps  worst slack $hold_worst ps" \
-  {*}$boundary {*}$clock_lines]
+  {*}$boundary {*}$group_lines {*}$clock_lines]
 if {$setup_worst < 0} {
   lappend failures "setup slack $setup_worst ps"
 }
