@@ -454,8 +454,15 @@ to 110.565 um, at x = 83.376 to 83.916 um), driver to repeater 37.4 to
 111.5), with 4,673 um of M6 and 8,094 um of M7 over lane 1, finds no top
 cell over a lane, and fails on 23 crossing wires inside a lane's M5
 obstruction (lane 1 at its pin window, and lanes 0 and 4). Sign-off's drc
-passes on that build too. The table above stays that of 124ca2e until the
-report passes again.
+passes on that build too. On the routed dfde3a9 database, after the second
+ECO round routed the whole die again
+(``runs/valongo_pim/bus_report_dfde3a9.txt``), it counts the same 663
+repeaters at the same rows, driver to repeater 37.4 to 192.2 um (mean
+97.2) and repeater to farthest load 3.2 to 184.7 um (mean 111.5), with
+4,615 um of M6 and 8,092 um of M7 over lane 1, finds no top cell over a
+lane, and fails on the same 23 crossing wires; sign-off's drc passes there
+as well. The table above stays that of 124ca2e until the report passes
+again.
 
 The ASAP7 row is 0.27 um, so the repeaters fill one or two rows apart. Over
 lanes 1 and 5 the router took M7 for more of the run than M6. The M3 and M5
@@ -719,6 +726,6 @@ Open
   drain return from column 0 have no timing of their own in this note. Flat
   timing with extracted parasitics gives them.
 - The figures are those of the routed build at 124ca2e. The report has
-  run on the routed f8cdc40 and b0a9abc builds and fails on both on
-  crossing wires inside a lane's obstruction, so the tables were not
-  replaced.
+  run on the routed f8cdc40, b0a9abc and dfde3a9 builds and fails on all
+  three on crossing wires inside a lane's obstruction, so the tables were
+  not replaced.

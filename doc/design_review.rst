@@ -171,7 +171,11 @@ are named by their plusarg.
        takes more than the 5 ps left.
      - high
      - Open. Flat timing at SS and FF in both modes measures these paths;
-       the rebudget of the lane ports takes its figures from it.
+       the rebudget of the lane ports takes its figures from it. At dfde3a9
+       (``runs/valongo_pim/own_checks_dfde3a9.txt``) the worst hold into
+       the lanes is +16.3 ps at FF func (``u_lane5/operand[291]``) and
+       +78.2 ps at FF shift, so the 25 ps minimum held there; the rebudget
+       has not been made (Valongo-PIM specification, section Ports).
      - make flat-timing
      - open
    * - G2

@@ -631,6 +631,60 @@ The lane port budget gives the top 350 ps on each side for the station
 register, the wire across the gap and the lane pin, and the lane the other
 728 ps. It is rebudgeted once from flat timing.
 
+Flat timing measures each port group's worst setup path at SS, split where
+it enters or leaves the lane (its first or last cell pin inside the lane),
+each part counted from that lane's register mean as the budgets are, so
+that the top's part, the lane's part and the slack add up to the period
+(``make flat-timing``, file ``port_groups.rpt`` of the SS functional run).
+On the routed dfde3a9 netlists (run at 998f0d0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 14 12 30
+
+   * - group
+     - first cut, top / lane
+     - top's part
+     - lane's part
+     - slack
+     - worst path
+   * - ``bcast_*``
+     - 350 / 761 ps
+     - 613.0 ps
+     - 366.1 ps
+     - +131.9 ps
+     - column 3's ``out_valid`` to lane 4's operand clock gate enable
+   * - ``op_*``
+     - 350 / 761 ps
+     - 726.8 ps
+     - 414.0 ps
+     - -29.8 ps
+     - column 3's ``out_code[0]`` to lane 4's ``staging_enable``
+   * - ``rst_n``, ``lane_id``, scan
+     - 350 / 761 ps
+     - 395.6 ps
+     - 609.4 ps
+     - +105.9 ps
+     - the reset pipeline's ``lane_rst_n[0]`` to lane 4's
+       ``staging_enable``
+   * - ``drain_*``
+     - 350 / 761 ps
+     - 504.8 ps
+     - 151.7 ps
+     - +454.5 ps
+     - lane 3's ``drain_valid`` to drain station 3's ``out_data[107]``
+
+Three of the four worst paths end in lane 4, across the keep-out from
+column 3's registers. The top's part is over its 350 ps in all four groups,
+while the lanes use 152 to 609 ps of their 761. Synthesis merged the
+column stations' command and valid registers into column 3's (Valongo-PIM
+bus plan, section Command bus), so lane 4's command inputs come from
+column 3 across the die and through a column 0 crossing repeater. The
+command path's two parts add up to 1,140.8 ps, more than the period, so no
+split of the budget mends it: the top's part must shrink (one register per
+column station, or one nearer lane 4). The rebudget has not been made, and
+the lane is still signed off against the first cut.
+
 The bus inputs of the lane (``bcast_*`` and ``op_*``) also have a minimum
 delay of 25 ps from the mean clock arrival, in both modes. They come straight
 from the column station registers, whose clock-to-output at FF is about

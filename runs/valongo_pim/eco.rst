@@ -2,9 +2,11 @@ ECO on the routed top
 =====================
 
 The stage swaps threshold voltages, edits the clock and repairs with buffers
-on the route's own extraction, then routes again (see the last section). Its
-first buffer form, recorded first, and its threshold-voltage form, which
-served from 5c7dbe1 to 8836b1b, come before.
+on the route's own extraction, then routes again. Its first buffer form,
+recorded first, and its threshold-voltage form, which served from 5c7dbe1 to
+8836b1b, come before. A second round (delay cells in place), a route
+clean-up and a hold trim follow it from f8977f8 and dfde3a9 (the last
+section).
 
 Buffer-insertion ECO
 --------------------
@@ -210,3 +212,78 @@ had ended at 0; why this one stalls at 34 was not read. Its extraction,
 legalization and net selection repeat the ECO stage's code; they move into
 one file with the ECO stage's next change, since any change to ``eco.tcl``
 runs that stage again (about an hour).
+
+Second round as delay cells in place, route clean-up and hold trim
+------------------------------------------------------------------
+
+The 34 markers of the first second-round route lay mostly in the rows under
+the north edge (y = 280 to 287 um), where 111 of its 138 new cells went: the
+rows there are 75 to 85% full between x = 130 and 340 um, and the rd_data
+and cmd_data pins come down from M5 into them. The failing endpoints were
+all input ports: 46 ``rd_data`` bits into ``u_channel_if.beat_data`` and 9
+``cmd_data`` bits into ``u_channel_if.command``, whose registers are clocked
+25 to 45 ps after the register mean at every corner (at FF, ``beat_data``
+0.373 to 0.399 ns and ``command`` 0.377 to 0.386 ns against a mean of
+0.354 ns in the 84d274e sign-off run). Each of those paths already held
+hold buffers from the ECO stage (``cmd_data[17]``: four BUFx2 and the input
+buffer ahead of an AO21).
+
+From f8977f8 the round adds and moves no cell: a BUFx2, BUFx3 or BUFx4 on a
+hold path under 5 ps becomes the RVT delay cell of the same width (HB2xp67,
+HB3xp67, HB4xp67), one at a time from the path's start, until the endpoint
+has 5 ps, where the cell's own setup slack is at least 30 ps. The round then
+takes every wire off, keeps the guides and routes the whole die again, as
+the ECO stage does. On the 84d274e database (``make valongo_pim-eco-hold``,
+12 threads): 140 endpoints under 5 ps, 137 swaps, hold -20.4 to +2.1 ps on
+the unchanged extraction; the detailed route followed the ECO stage's
+(28,393 violations after the first pass against 28,392, then 3,501, 2,398,
+71, 9) and ended after 24 passes with 1 marker, in 32 minutes; on its own
+extraction setup +7.5 ps and hold +0.2 ps. The marker, Metal Spacing on M5
+at (126.67, 113.58) um, was between ``column_0_crossing_net_346347`` and the
+keep-out's blockage, where the net runs in the 2 um between lane 5's top
+edge and the keep-out; it stayed from the 7th pass to the 24th.
+
+The route clean-up (``flow/valongo_pim/route_clean.tcl``, stage
+``5_3_route_clean``) reads the router's last report, takes off the wires of
+the nets named in its markers and routes them again, every other wire kept;
+if the same nets keep markers, the nets of every cell within 2 um of a
+marker go too. Its report reader fails on a marker without a box, on an
+unread line and on a missing report (tried on a copy with one ``bbox``
+renamed, and on a missing file). On the round's route: one net, 8
+violations after the first pass, 1 after the second and 0 after the
+fourth, in 21 minutes, without DRT-1231.
+
+The sign-off run at f8977f8 (``runs/valongo_pim/signoff_f8977f8.txt``)
+passed 27 checks, routing and drc among them, and left slack open only on
+hold at FF: -0.44 ps from ``u_lane0/drain_data[36]`` and -0.31 ps from
+``drain_data[26]`` into drain station 0, paths with no buffer between the
+lane pin and the register (an AND2 and an AO21). The clean-up's passes had
+moved these by about 2 ps from the round's extraction. Flat timing hold went
+from -40.9 to -18.8 ps at FF shift and from -35.0 to -12.4 ps at FF func;
+flat setup -29.8 ps at SS func (from -25.1).
+
+The hold trim (``flow/valongo_pim/hold_trim.tcl``, stage ``5_3_hold_trim``)
+then reads the clean route's own extraction, made in a session of its own,
+and makes each LVT cell on a hold path under 3 ps its RVT twin where the
+cell's setup slack is at least 30 ps. Twins share footprint and pins, so no
+wire changes. The own extraction read hold -0.4 ps, the same as sign-off;
+15 cells, among them the two drain station 0 capture registers, took it to
++2.6 ps with setup +7.5 ps. Fill and the final stage follow.
+
+The sign-off run inside ``make signoff`` at dfde3a9
+(``runs/valongo_pim/signoff_dfde3a9.txt``) read setup +7.5 ps at SS and hold
++2.6 ps at FF: slack then failed only on the pending hold row, which no
+longer covered anything and was removed at ed75fae. Electrical stays open
+(288 slew misses at SS). The own checks
+(``runs/valongo_pim/own_checks_dfde3a9.txt``) are as at f8977f8: flat
+timing hold -11.9 ps at FF func and -18.8 ps at FF shift, now on ``rd_data``
+inputs into ``beat_data``, which the top's sign-off passes because its
+register mean leaves the lanes' registers out; flat setup -29.8 ps at SS
+func into ``u_lane4/staging_enable``; the lanes' clock pins -54.8 to +8.7
+ps at FF.
+
+Not done: the round's and the clean-up's code still repeat parts of the ECO
+stage's (extraction apart, the DRT-1231 handling); no slew repair runs after
+the ECO stage's, since a buffer there would again need rows under the north
+edge; the flat view's hold on the input ports has no margin of its own in
+the round.
