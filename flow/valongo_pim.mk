@@ -98,10 +98,11 @@ valongo_pim-eco-hold: $(VALONGO_PIM_BUILD)/5_3_eco_hold.odb
 $(eval $(call valongo_pim_stage,5_3_eco_hold,eco_hold,$(VALONGO_PIM_BUILD)/5_3_eco.odb $(VALONGO_PIM_TREE_FILES)))
 # Nets named in the second round's last router markers are routed again on their own (runs/valongo_pim/eco.rst).
 $(eval $(call valongo_pim_stage,5_3_route_clean,route_clean,$(VALONGO_PIM_BUILD)/5_3_eco_hold.odb))
-# Cells on hold paths still under 3 ps on the clean route's own extraction become RVT twins, which
-# change no wire (runs/valongo_pim/eco.rst). Fill follows it.
-$(eval $(call valongo_pim_stage,5_3_hold_trim,hold_trim,$(VALONGO_PIM_BUILD)/5_3_route_clean.odb $(VALONGO_PIM_TREE_FILES)))
-$(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_hold_trim.odb))
+# On the clean route's own extraction, drivers of nets over the slew limit become LVT twins and cells
+# on hold paths still under 3 ps RVT twins, which change no wire (runs/valongo_pim/eco.rst). Fill
+# follows it.
+$(eval $(call valongo_pim_stage,5_3_vt_trim,vt_trim,$(VALONGO_PIM_BUILD)/5_3_route_clean.odb $(VALONGO_PIM_TREE_FILES)))
+$(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_vt_trim.odb))
 
 # The final stage writes the database, DEF, netlist, SDC and SPEF together.
 $(VALONGO_PIM_BUILD)/final.stamp: $(VALONGO_PIM_BUILD)/5_4_fill.odb $(VALONGO_PIM_FLOW)/final.tcl $(VALONGO_PIM_COMMON) \
