@@ -66,6 +66,7 @@ top, b0a9abc route, buffer ECO (E)    eco         n/a       n/a       n/a       
 top, ECO stage, make signoff 84d274e  final       +7.6      0         -20.1 FF   8,299       59,373  valongo_pim/eco.rst
 top, round 2, make signoff f8977f8    final       +7.5      0         -0.4 FF    8,299       59,373  valongo_pim/eco.rst
 top, hold trim, make signoff dfde3a9  final       +7.5      0         +2.6 FF    8,299       59,373  valongo_pim/eco.rst
+top, Vt trim, make signoff 61be977    final       +7.5      0         +2.6 FF    8,299       59,373  valongo_pim/eco.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros
@@ -91,4 +92,4 @@ in its detailed route's third pass (DRT-1231). The 84d274e row's WNS and
 hold are the sign-off run's (the stage's own reading: +7.6 ps and -20.4 ps),
 area and cells the stage's; so are the f8977f8 row's (the round's own
 reading after its route, before the clean-up: +7.5 ps and +0.2 ps) and the
-dfde3a9 row's (the trim's own reading: +7.5 ps and +2.6 ps).
+dfde3a9 and 61be977 rows' (the trims' own reading: +7.5 ps and +2.6 ps).

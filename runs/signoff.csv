@@ -21,7 +21,7 @@ valongo_pim,exceptions,26
 valongo_pim,hold_slack_ns,0.002632
 valongo_pim,max_delays_ns,13.333
 valongo_pim,period_ns,1.111
-valongo_pim,power_mw,287.597
+valongo_pim,power_mw,287.599
 valongo_pim,setup_slack_ns,0.007535
 valongo_pim,synth_cells,33591
 valongo_pim,timed_endpoints,56988

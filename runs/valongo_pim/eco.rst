@@ -283,7 +283,27 @@ func into ``u_lane4/staging_enable``; the lanes' clock pins -54.8 to +8.7
 ps at FF.
 
 Not done: the round's and the clean-up's code still repeat parts of the ECO
-stage's (extraction apart, the DRT-1231 handling); no slew repair runs after
-the ECO stage's, since a buffer there would again need rows under the north
-edge; the flat view's hold on the input ports has no margin of its own in
+stage's (extraction apart, the DRT-1231 handling); no buffer repair of slew
+runs after the ECO stage's, since a buffer there would again need rows under
+the north edge (the threshold-voltage trim below swaps drivers only); the flat view's hold on the input ports has no margin of its own in
 the round.
+
+From 61be977 the hold trim is the threshold-voltage trim
+(``flow/valongo_pim/vt_trim.tcl``, stage ``5_3_vt_trim``). Before the hold
+swaps, the driver of each net over the slew limit at SS becomes its LVT
+twin, which drives harder, where its own worst hold slack in both modes is
+at least 10 ps (clock cells and synchronizers excepted). Hold room is read
+for every driver in one mode and then the other before any swap: read per
+driver with the mode switched each time, a trial on the dfde3a9 final
+database had not ended after 30 minutes. On the dfde3a9 route: 288 pins
+over at SS, 252 drivers with an LVT twin, all 252 swapped, 99 pins over
+after; the hold swaps then made 16 cells RVT (102 over at the end), with
+setup +7.5 ps and hold +2.6 ps as before. The slew report reader fails on
+a VIOLATED line that it cannot read (tried on a line with ``n/a`` for the
+slew).
+
+``make signoff`` at 61be977 (``runs/valongo_pim/signoff_61be977.txt``,
+``runs/valongo_pim/own_checks_61be977.txt``): the top passes 28 checks,
+slack among them (setup +7.5 ps, hold +2.6 ps), and electrical stays open
+with 102 slew misses at SS (76 at TT, 74 at FF), the worst 0.701 ns at a
+column 0 crossing repeater's input; the own checks read as at dfde3a9.
