@@ -102,7 +102,10 @@ $(eval $(call valongo_pim_stage,5_3_route_clean,route_clean,$(VALONGO_PIM_BUILD)
 # on hold paths still under 3 ps RVT twins, which change no wire (runs/valongo_pim/eco.rst). Fill
 # follows it.
 $(eval $(call valongo_pim_stage,5_3_vt_trim,vt_trim,$(VALONGO_PIM_BUILD)/5_3_route_clean.odb $(VALONGO_PIM_TREE_FILES)))
-$(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_vt_trim.odb))
+# Nets still over the slew limit after the trim get a repeater halfway along their own route; the nets
+# of the repeaters and of the cells beside them are routed again (runs/valongo_pim/eco.rst).
+$(eval $(call valongo_pim_stage,5_3_slew_split,slew_split,$(VALONGO_PIM_BUILD)/5_3_vt_trim.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_TREE_FILES)))
+$(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_slew_split.odb))
 
 # The final stage writes the database, DEF, netlist, SDC and SPEF together.
 $(VALONGO_PIM_BUILD)/final.stamp: $(VALONGO_PIM_BUILD)/5_4_fill.odb $(VALONGO_PIM_FLOW)/final.tcl $(VALONGO_PIM_COMMON) \
