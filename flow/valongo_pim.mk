@@ -103,7 +103,8 @@ $(eval $(call valongo_pim_stage,5_3_route_clean,route_clean,$(VALONGO_PIM_BUILD)
 # follows it.
 $(eval $(call valongo_pim_stage,5_3_vt_trim,vt_trim,$(VALONGO_PIM_BUILD)/5_3_route_clean.odb $(VALONGO_PIM_TREE_FILES)))
 # Nets still over the slew limit after the trim get a repeater halfway along their own route; the nets
-# of the repeaters and of the cells beside them are routed again (runs/valongo_pim/eco.rst).
+# of the repeaters and of the cells beside them get new guides, and the whole die is routed again
+# along its guides (runs/valongo_pim/eco.rst).
 $(eval $(call valongo_pim_stage,5_3_slew_split,slew_split,$(VALONGO_PIM_BUILD)/5_3_vt_trim.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_TREE_FILES)))
 $(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_slew_split.odb))
 

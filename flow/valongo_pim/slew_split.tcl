@@ -18,8 +18,9 @@ source [file join [file dirname [info script]] route_lib.tcl]
 # repeater is put at the first gcell from the path's middle outwards that lies in a row. Every sink
 # whose guide path passes that gcell moves to the repeater. The repeater is the driver's own buffer
 # type, or a BUFx4f where the driver is not a buffer. The repeaters are legalized with every other
-# cell locked; their nets, and the nets of the cells beside them, are routed again, every other wire
-# staying; router markers left are routed again on their own. Fill and the final stage follow.
+# cell locked; their nets, and the nets of the cells beside them, get new global-route guides, whose
+# M6 and M7 parts are widened; the whole die is then routed again along its guides, and router markers
+# left are routed again on their own. Fill and the final stage follow.
 read_top_corners $build/5_3_vt_trim.odb
 set_thread_count 12
 set_top_rc
@@ -297,7 +298,59 @@ global_route -end_incremental -congestion_iterations 10 -allow_congestion \
 global_connect
 puts "$label: [dict size $touched] nets to route again, $neighbours of them beside a repeater ([elapsed] s)"
 
-# DETAILED ROUTE of the nets without wires, then the nets of any markers left.
+# WIDER M6 AND M7 GUIDES
+# The incremental global route gives the long new nets M7 runs one gcell (0.57 um) wide. In the first
+# run of this stage (on the 61be977 database) such a gcell lay beside a supply strap of M7, and at each
+# M8 strap that crosses it, every 8 um, the strap's M7-M8 via array left the signal no track: the
+# router hopped down to M6 and up again, two V6 cuts 0.19 to 0.32 um apart (Lef58CutSpacingTable),
+# and 146 markers, nearly all of this kind, stayed from the 4th to the 24th pass. The M7 guides of the
+# nets routed again are widened by two gcells each side, and their M6 guides likewise across their
+# run, so that the router can take a track clear of the straps' vias.
+set widened 0
+set die [$block getDieArea]
+set reach [expr {2 * $step}]
+dict for {name net} $touched {
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    if {[$layer getName] ni {M6 M7}} continue
+    set box [$guide getBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {[$layer getDirection] eq "VERTICAL"} {
+      set x0 [expr {max([$die xMin], $x0 - $reach)}]
+      set x1 [expr {min([$die xMax], $x1 + $reach)}]
+    } else {
+      set y0 [expr {max([$die yMin], $y0 - $reach)}]
+      set y1 [expr {min([$die yMax], $y1 + $reach)}]
+    }
+    set wider [odb::Rect]
+    $wider init $x0 $y0 $x1 $y1
+    set via_layer [$guide getViaLayer]
+    set congested [$guide isCongested]
+    odb::dbGuide_destroy $guide
+    odb::dbGuide_create $net $layer $via_layer $wider $congested
+    incr widened
+  }
+}
+
+# Every other net's wires go too, its guides staying, and the whole die is routed along them, as in the
+# ECO stage and its second round. In the first run of this stage the router routed only the nets
+# without wires; at its third pass it ripped up an untouched net beside a marker, whose pin it had
+# given no access point, and stopped with DRT-1231 on u_channel_if.beat_data[90]/D.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "$label: $widened M6 and M7 guides widened; wires of $destroyed nets taken off, guides kept ([elapsed] s)"
+
+# DETAILED ROUTE of the whole die, then the nets of any markers left.
 set violations_first [detailed_route_retry 5_3_slew_split $label]
 lassign [clean_markers 5_3_slew_split $label] markers history
 set violations [llength $markers]
