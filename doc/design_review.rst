@@ -226,9 +226,15 @@ are named by their plusarg.
        place. With the keep taken out and the clock's non-default rules off
        (4c25b4e to a97f624), global route has 22 detours (494 um at most)
        and detailed route ends with no violation; 975 slew misses remain,
-       the worst at crossing repeater inputs.
-     - top global route; make signoff at f8cdc40 and at b0a9abc; top
-       global route at 743a893
+       the worst at crossing repeater inputs (102 at 61be977, after the
+       ECO stages, the worst 0.70 ns on crossing inputs routed 210 to
+       320 um round lane 5). The slew split stage of 7d914eb put a repeater
+       at the middle of each such net's route: 37 misses remain at SS, the
+       worst 0.381 ns, on other nets that its whole-die route moved, and one
+       router marker at the keep-out's south-east corner
+       (``runs/valongo_pim/eco.rst``, Slew split).
+     - top global route; make signoff at f8cdc40, b0a9abc, 61be977 and
+       7d914eb; top global route at 743a893
      - open
    * - G4
      - The north M7 crossing of 1,100 wires, east of the keep-out, fits at

@@ -307,3 +307,88 @@ slew).
 slack among them (setup +7.5 ps, hold +2.6 ps), and electrical stays open
 with 102 slew misses at SS (76 at TT, 74 at FF), the worst 0.701 ns at a
 column 0 crossing repeater's input; the own checks read as at dfde3a9.
+
+Slew split (stage ``5_3_slew_split``, from 32b731f)
+----------------------------------------------------
+
+Cause, read from the 61be977 final database and its DEF: of the 102 pins
+over the slew limit at SS, 65 were inputs of column 0 crossing repeaters
+and of buffers beside them, on nets from the band east of the keep-out to
+the channel between lanes 4 and 5 (or 0 and 1). Their guides run down the
+channel east of lane 5, along the south strip (y = 4 to 8 um) and up the
+next channel: 210 to 320 um, mostly on M2 and M3, where the crossing plan
+had one M6 run over the lane. The others were scan outputs of channel
+interface registers whose next register of the chain stands 120 um north
+over lane 3 (SDFHx1 driving M7), and one scan enable net from the band to
+column 0's station. No driver mends such a wire, and repair buffers along a
+Steiner tree that runs over lanes and the keep-out, where no row stands.
+
+The stage (``flow/valongo_pim/slew_split.tcl``, procedures shared in
+``flow/valongo_pim/route_lib.tcl``) reads each such net's global-route
+guides as a grid of gcells, finds the path from the driver to its farthest
+pin over the limit, and puts a repeater of the driver's own buffer type
+(BUFx4f where the driver is not a buffer) at the gcell nearest the path's
+middle that lies in a row; the sinks beyond it move to the repeater. A
+trial on the 61be977 database, stopped after the incremental global route
+and timed on global-route parasitics, placed 81 repeaters (largest
+legalization move 2.8 um, most of them in the south strip at x = 97 to
+168 um) and left no pin over the limit. The route readers in
+``route_lib.tcl`` were seen to fail on an unread slew line (``n/a`` for the
+slew), on a marker report with a misspelt ``bbox`` line and on a missing
+report (run with ``tclsh`` on those inputs).
+
+First form (32b731f), stopped. The nets of the repeaters and of the cells
+beside them (336) were routed again, every other wire staying. The router
+went from 5,134 violations after its first pass to 146 after the second
+and then stopped with DRT-1231 on ``u_channel_if.beat_data[90]/D``, an
+untouched net beside a marker that it had ripped up; the retry routed the
+whole die (28,622 violations after the first pass) and stayed at 146 or
+147 from the 4th pass to the 24th. Nearly all markers were
+Lef58CutSpacingTable on V6: the incremental global route had given the
+long new nets M7 runs one gcell (0.57 um) wide beside a supply strap of M7
+(for ``net2396``, x = 166.18 um against the VDD strap at 166.97 um), and
+at each M8 strap that crosses it, every 8 um, the strap's M7-M8 via array
+left no track, so the router hopped down to M6 and up, two V6 cuts 0.19 to
+0.32 um apart. The run was stopped 105 minutes into the stage, in the clean-up's
+second attempt, which had started a whole-die route again.
+
+Second form (7d914eb): the M6 and M7 guides of the nets routed again are
+widened by two gcells each side (454 guides), and every wire is taken off
+and the whole die routed along its guides, as the ECO stage and its second
+round do. The route went from 28,740 violations after the first pass to
+3,509 after the second and to 1 marker, the same kind as after the second
+ECO round: ``column_0_crossing_net_346347``, which runs in the 2 um
+between lane 5's top edge and the keep-out, against the keep-out's
+blockage at its south-east corner, now on M7 at (126.34, 113.58) um. Three
+clean-ups that routed that net again along new guides left 2, 3 and 4
+markers at the same place (the guides pass the same corner; the second
+ECO round's clean-up had cleared it on M5). Stage time 112 minutes at 12
+threads. On its own extraction: setup +7.7 ps at SS (+7.5 before), hold
++1.5 ps (+2.6 before), 37 pins over the slew limit at SS (102 before).
+The 37 are other pins than the 102: the whole-die route moved other nets,
+among them merge FIFO and channel interface scan outputs
+(``u_merge_fifo.out_data[25]/QN``, ``u_channel_if.beat_data[12]/QN``) and one
+column 0 crossing input (``column_0_crossing_137138/A``); the threshold-
+voltage trim's LVT swaps ran before the split, not after it.
+
+``make signoff`` at 7d914eb (``runs/valongo_pim/signoff_7d914eb.txt``,
+``runs/valongo_pim/own_checks_7d914eb.txt``): the lane SIGNOFF PASS; the top
+passes 27 checks, slack among them (setup +7.7 ps at SS, hold +1.6 ps at
+FF), clocks (port skew 45.3 ps, clock slew 56.4 ps), drc and ir (1.248%),
+and is SIGNOFF OPEN on electrical (37 slew misses at SS, the worst
+0.381 ns at ``_30466_/A``; 5 at TT, 3 at FF) and routing (the one marker
+at the keep-out corner). Own checks: scan shift, IR split and bus stages
+pass; flat timing setup -29.3 ps at SS func, hold -12.2 ps at FF func and
+-18.2 ps at FF shift; lane clock pins -7.6 to +24.9 ps at SS and -53.5 to
++11.1 ps at FF.
+
+A fault seen in the first form's clean-up: after the stage's first
+incremental global route with ``-congestion_report_file``, the later
+incremental routes (which name no report) wrote their congestion reports
+into the working folder under garbled file names, and the named report was
+not left in ``build/valongo_pim/reports``. The stray files were removed;
+the clean-up's calls do not yet name a report of their own.
+
+Next: run the split before the threshold-voltage trim, so that the trim's
+slew swaps and its hold step read the final route; give the corner net's
+guides a path clear of the keep-out's blockage before the route.
