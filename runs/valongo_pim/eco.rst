@@ -389,6 +389,13 @@ into the working folder under garbled file names, and the named report was
 not left in ``build/valongo_pim/reports``. The stray files were removed;
 the clean-up's calls do not yet name a report of their own.
 
+The 37 pins, read on the 7d914eb final database with its SPEF: 28 are
+driven by RVT cells (18 INVx1 outputs and their loads, 5 BUFx12f, one
+BUFx16f, one BUFx8, 3 SDFHx1), 0.1 to 23 ps over, the kind that the trim's
+LVT swaps mended before; 9 by LVT cells (8 pins of SDFHx1 scan outputs
+driving long wires, and the input of ``column_0_crossing_137138``), which
+need a split.
+
 Next: run the split before the threshold-voltage trim, so that the trim's
 slew swaps and its hold step read the final route; give the corner net's
 guides a path clear of the keep-out's blockage before the route.
