@@ -161,6 +161,44 @@ A balance on the route would need hold repair on the route's parasitics
 too, which stalled before (``flow/valongo_pim/global_route.tcl``). Not
 taken on.
 
+Lane clock pins across corners (7d914eb)
+----------------------------------------
+
+check-final at 7d914eb reads the lanes' clk pins plus insertion against
+the top's register mean at -7.6 to +24.9 ps at SS and -53.5 to +11.1 ps at
+FF (20 allowed). A trial on that run's final database and SPEF
+(``read_top_corners``, both corners on the one extraction, as check-final
+reads it) set every cell of the eight lane branches to LVT and read the
+offsets again:
+
+=======  ==================  ==================
+lane     as routed SS / FF   all LVT SS / FF
+=======  ==================  ==================
+0        +1.5 / -34.5        -66.7 / -58.8
+1        +24.9 / -29.8       -51.0 / -56.1
+2        -5.1 / -53.5        -75.7 / -76.3
+3        +9.9 / -38.4        -62.4 / -63.5
+4        -0.1 / +10.6        -18.5 / +3.0
+5        +11.5 / +11.1       +0.4 / +7.7
+6        -7.6 / -28.7        -71.0 / -53.4
+7        +1.5 / -19.4        -62.5 / -44.7
+=======  ==================  ==================
+
+With LVT branches the six padded lanes are early by about the same number
+of picoseconds at both corners. The register mean moves from 568.8 ps at
+SS to 353.8 ps at FF, and a lane's path moves by the same 215 ps, so what
+the padded lanes lack is delay that is the same at both corners. Cells
+don't give that: an LVT BUFx2 stage of the padding takes 19 ps at SS and
+10.6 ps at FF, and the ECO's RVT swaps added 70.6 ps at SS but 22.8 ps at
+FF on lane 2. Wire does, and the register tree has far more of it than the
+lane branches (its level nets run 50 to 90 ps at SS on one extraction).
+Padding of LVT stages alone would need, on lane 2, five stages (+19.3 /
+-16.3 ps) and on lane 1 between three and four, with no margin. The fix
+lies in the branch's wire: branches routed, or padded with wire, to the
+length that gives the register tree's ratio; not built. The threshold-
+voltage knobs of the ECO stage can't bring both corners in, which is why
+the item stays open.
+
 Next
 ----
 
