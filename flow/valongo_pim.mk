@@ -106,7 +106,11 @@ $(eval $(call valongo_pim_stage,5_3_vt_trim,vt_trim,$(VALONGO_PIM_BUILD)/5_3_rou
 # of the repeaters and of the cells beside them get new guides, and the whole die is routed again
 # along its guides (runs/valongo_pim/eco.rst).
 $(eval $(call valongo_pim_stage,5_3_slew_split,slew_split,$(VALONGO_PIM_BUILD)/5_3_vt_trim.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_TREE_FILES)))
-$(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_slew_split.odb))
+# The last slew misses: LVT twins, larger scan flops and repeaters; cells on paths into the lanes'
+# inputs under 60 ps at SS become LVT; the nets of the split's last router markers are routed again
+# with guides off the keep-out's edge; then a hold trim (runs/valongo_pim/eco.rst).
+$(eval $(call valongo_pim_stage,5_3_slew_fix,slew_fix,$(VALONGO_PIM_BUILD)/5_3_slew_split.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_TREE_FILES)))
+$(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_slew_fix.odb))
 
 # The final stage writes the database, DEF, netlist, SDC and SPEF together.
 $(VALONGO_PIM_BUILD)/final.stamp: $(VALONGO_PIM_BUILD)/5_4_fill.odb $(VALONGO_PIM_FLOW)/final.tcl $(VALONGO_PIM_COMMON) \
