@@ -396,6 +396,70 @@ LVT swaps mended before; 9 by LVT cells (8 pins of SDFHx1 scan outputs
 driving long wires, and the input of ``column_0_crossing_137138``), which
 need a split.
 
-Next: run the split before the threshold-voltage trim, so that the trim's
-slew swaps and its hold step read the final route; give the corner net's
-guides a path clear of the keep-out's blockage before the route.
+Next (as planned at 7d914eb): run the split before the threshold-voltage
+trim, so that the trim's slew swaps and its hold step read the final route;
+give the corner net's guides a path clear of the keep-out's blockage before
+the route. The slew fix below does both after the split instead, so that
+the split's two-hour route is not run again.
+
+Slew fix (stages ``5_3_slew_fix`` and ``5_3_slew_fix2``, from e959976)
+----------------------------------------------------------------------
+
+``flow/valongo_pim/slew_fix.tcl`` reads the split's route on its own
+extraction and, in order: makes the drivers of pins over the slew limit at
+SS or FF LVT twins where their hold room in both modes is at least 10 ps;
+makes the cells on paths into a lane's input pins under 60 ps of setup slack
+at SS LVT twins under the same rule (flat timing at 7d914eb read the path
+from column 3's command register into ``u_lane4/op_code[0]`` at -29.3 ps,
+where the top's view with the lane's Liberty read +11.5 ps, 41 ps better);
+gives an LVT scan flop still driving a pin over the limit the next SDFH size
+that brings its net under it; puts a repeater at the middle of the own
+guide path of each net still over (as the split does); and routes again the
+nets of the split's last router markers. New and resized cells are
+legalized with every other cell locked, and only the nets of new, resized
+and moved cells, of their neighbours and of the marker nets lose their
+wires; the detailed router routes those. Procedures shared with later
+stages are in ``flow/valongo_pim/trim_lib.tcl``.
+
+A trial of the first three steps on the 7d914eb final database and SPEF
+(the same code, the route left out): 26 LVT swaps and 3 SDFHx2 left 5 pins
+over at SS, all column 0 crossing inputs (``column_0_crossing_137138/A``
+41 ps over with a BUFx16f driver, so the wire's own slew), and 3 at FF.
+
+First run (stopped in its clean-up): the marker net
+(``column_0_crossing_net_346347``) taken off and routed again with the
+keep-out grown by half a gcell for the global router only. The route went
+from 745 violations after its first pass to 17, 3, 2, 2 and then 1 for
+the remaining passes: the same Metal Spacing marker on M7, 0.06 um further east
+(126.40, 113.58 um). The keep-out cuts the gcell row at its south edge
+(y = 113.43 to 114.0 um against the edge at 113.64 um), and the router used
+the 0.21 um of that row outside the keep-out for an M6 run and an M7 jog
+whose end came within spacing of the blockage. Run stopped after 43
+minutes; each clean-up would route the same net through the same row.
+
+Second run (e959976): a band half a gcell deep (0.285 um) along the
+keep-out's south edge, the edge nearest the markers, is an obstruction on M5
+to M7 for the global and the detailed router, and comes off before the
+database is written; the 50 nets whose guides on those layers pass the band
+are routed again with the marker net. Log: 26 LVT swaps for slew (37 to 13
+pins over), 25 LVT swaps on the 5 lane input paths under 60 ps (worst
+7.7 ps; none under 60 ps after), 3 SDFHx2 (``u_merge_fifo.out_data[25]``,
+``u_channel_if.beat_data[12]`` and ``[459]``), 5 repeaters, 8 cells
+legalized (largest move 4.3 um), 138 nets routed again; the router went
+from 1,292 violations after its first pass to 10, 7, 1, 1 and 0. Stage time
+29 minutes at 12 threads. On its own extraction: setup +7.7 ps at SS, hold
++1.3 ps, and 4 pins over; 2 more LVT swaps left 2 (``_48211_/A`` 5.5 ps
+over, driven by the LVT scan output of ``u_channel_if.beat_data[21]``
+through 120 um to the next SI, and ``column_0_crossing_140141/A`` 3.1 ps
+over), new misses on nets that the route moved.
+
+``flow/valongo_pim/slew_round.tcl`` (stage ``5_3_slew_fix2``) runs the
+swaps, sizes and repeaters again on the fix's route, with the south band
+closed again for its route, and the hold trim. Log: no RVT driver left;
+``u_channel_if.beat_data[21]`` to SDFHx2; one repeater on the crossing
+input's net; 2 cells legalized (largest move 7.7 um), 47 nets routed again;
+the router went from 185 violations after its first pass to 19, 13, 1, 1
+and 0. Stage time 27 minutes. On its own extraction: setup +7.7 ps at SS,
+hold +1.3 ps (worst of SS and FF in both modes), no pin over the slew limit
+at SS or FF; the hold trim found 7 paths under 3 ps and no cell on them
+with an RVT twin and 30 ps of setup room.
