@@ -232,10 +232,16 @@ are named by their plusarg.
        at the middle of each such net's route: 37 misses remain at SS, the
        worst 0.381 ns, on other nets that its whole-die route moved, and one
        router marker at the keep-out's south-east corner
-       (``runs/valongo_pim/eco.rst``, Slew split).
-     - top global route; make signoff at f8cdc40, b0a9abc, 61be977 and
-       7d914eb; top global route at 743a893
-     - open
+       (``runs/valongo_pim/eco.rst``, Slew split). The slew fix stages of
+       1140d91 (LVT twins, SDFHx2 scan flops, six repeaters on their nets'
+       own routes, a band along the keep-out's south edge closed for the
+       routers) left no pin over the slew limit at SS, TT or FF and no
+       router marker: the top's sign-off run at 1140d91 passes electrical
+       and routing (``runs/valongo_pim/eco.rst``, Slew fix). The bus report
+       still finds 23 crossing wires inside a lane's M5 obstruction.
+     - top global route; make signoff at f8cdc40, b0a9abc, 61be977,
+       7d914eb and 1140d91; top global route at 743a893
+     - slew and routing closed at 1140d91; bus report open
    * - G4
      - The north M7 crossing of 1,100 wires, east of the keep-out, fits at
        full track pitch only (68 to 84% of the free M7 tracks) once the

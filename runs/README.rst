@@ -67,6 +67,8 @@ top, ECO stage, make signoff 84d274e  final       +7.6      0         -20.1 FF  
 top, round 2, make signoff f8977f8    final       +7.5      0         -0.4 FF    8,299       59,373  valongo_pim/eco.rst
 top, hold trim, make signoff dfde3a9  final       +7.5      0         +2.6 FF    8,299       59,373  valongo_pim/eco.rst
 top, Vt trim, make signoff 61be977    final       +7.5      0         +2.6 FF    8,299       59,373  valongo_pim/eco.rst
+top, split, make signoff 7d914eb      final       +7.7      0         +1.6 FF    8,320       59,454  valongo_pim/eco.rst
+top, slew fix, make signoff 1140d91   final       +7.7      0         +1.3 FF    8,322       59,460  valongo_pim/eco.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros
@@ -92,4 +94,8 @@ in its detailed route's third pass (DRT-1231). The 84d274e row's WNS and
 hold are the sign-off run's (the stage's own reading: +7.6 ps and -20.4 ps),
 area and cells the stage's; so are the f8977f8 row's (the round's own
 reading after its route, before the clean-up: +7.5 ps and +0.2 ps) and the
-dfde3a9 and 61be977 rows' (the trims' own reading: +7.5 ps and +2.6 ps).
+dfde3a9 and 61be977 rows' (the trims' own reading: +7.5 ps and +2.6 ps). The 7d914eb and 1140d91 rows' WNS and hold are the sign-off runs'
+(the stages' own reading: +7.7 ps and +1.5 ps after the slew split, +7.7 ps
+and +1.3 ps after the slew fix's second round), area and cells the stages'
+(instances, fill excluded). The 1140d91 row is the first whose top sign-off
+run passes (SIGNOFF PASS, 29 checks; ``valongo_pim/signoff_1140d91.txt``).

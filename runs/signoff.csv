@@ -13,15 +13,15 @@ pim_lane,synth_cells,18203
 pim_lane,timed_endpoints,11598
 pim_lane,wire_length_um,101258
 valongo_pim,bench_macs_per_cycle,42.667
-valongo_pim,cell_area_um2,8015.88
+valongo_pim,cell_area_um2,8017.48
 valongo_pim,core_area_um2,96870.7
 valongo_pim,die_area_um2,97546.5
 valongo_pim,excepted_endpoints,680
 valongo_pim,exceptions,26
-valongo_pim,hold_slack_ns,0.001554
+valongo_pim,hold_slack_ns,0.001276
 valongo_pim,max_delays_ns,13.333
 valongo_pim,period_ns,1.111
-valongo_pim,power_mw,287.611
+valongo_pim,power_mw,287.612
 valongo_pim,setup_slack_ns,0.007677
 valongo_pim,synth_cells,33591
 valongo_pim,timed_endpoints,56988

@@ -463,3 +463,17 @@ and 0. Stage time 27 minutes. On its own extraction: setup +7.7 ps at SS,
 hold +1.3 ps (worst of SS and FF in both modes), no pin over the slew limit
 at SS or FF; the hold trim found 7 paths under 3 ps and no cell on them
 with an RVT twin and 30 ps of setup room.
+
+``make signoff`` at 1140d91 (``runs/valongo_pim/signoff_1140d91.txt``,
+``runs/valongo_pim/own_checks_1140d91.txt``): the lane SIGNOFF PASS (28
+checks) and the top SIGNOFF PASS (29 checks): slack (setup +7.7 ps at SS,
+hold +1.3 ps at FF), clocks (port skew 45.4 ps, clock slew 56.4 ps),
+electrical (no pin over a limit at SS, TT or FF), routing (0 router
+markers), drc, lvs and ir (1.248%). Own checks: scan shift, IR split, bus
+stages and flat timing's setup pass (+7.7 ps at SS func, from -29.3 ps at
+7d914eb); flat timing's hold fails at FF (-12.3 ps func, -18.2 ps shift)
+and check-final on the lanes' clock pins (-53.5 to +11.2 ps at FF), both
+from the lanes' branches being early at FF (``runs/valongo_pim/clock.rst``,
+Lane clock pins across corners); the bus report still fails on 23 crossing
+wires inside a lane's M5 obstruction
+(``runs/valongo_pim/bus_report_1140d91.txt``).
