@@ -461,7 +461,14 @@ repeaters at the same rows, driver to repeater 37.4 to 192.2 um (mean
 97.2) and repeater to farthest load 3.2 to 184.7 um (mean 111.5), with
 4,615 um of M6 and 8,092 um of M7 over lane 1, finds no top cell over a
 lane, and fails on the same 23 crossing wires; sign-off's drc passes there
-as well. The table above stays that of 124ca2e until the report passes
+as well. On the routed 1140d91 database, after the slew stages moved six
+repeaters onto long nets and routed the nets beside the keep-out's south
+edge again (``runs/valongo_pim/bus_report_1140d91.txt``), it counts the
+same 663 repeaters at the same rows, driver to repeater 37.4 to 192.2 um
+(mean 96.9) and repeater to farthest load 3.2 to 184.7 um (mean 111.5),
+with 4,557 um of M6 and 7,571 um of M7 over lane 1, finds no top cell over
+a lane, and fails on the same 23 crossing wires; sign-off's drc and routing
+pass there. The table above stays that of 124ca2e until the report passes
 again.
 
 The ASAP7 row is 0.27 um, so the repeaters fill one or two rows apart. Over
@@ -726,6 +733,6 @@ Open
   drain return from column 0 have no timing of their own in this note. Flat
   timing with extracted parasitics gives them.
 - The figures are those of the routed build at 124ca2e. The report has
-  run on the routed f8cdc40, b0a9abc and dfde3a9 builds and fails on all
-  three on crossing wires inside a lane's obstruction, so the tables were
-  not replaced.
+  run on the routed f8cdc40, b0a9abc, dfde3a9, 7d914eb and 1140d91 builds
+  and fails on all of them on crossing wires inside a lane's obstruction,
+  so the tables were not replaced.
