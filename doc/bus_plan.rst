@@ -33,6 +33,19 @@ obstruction or a top cell lies over a lane. It was seen to fail on the placed
 database of the same build (every route unrouted) and on a copy of the routed
 one with a repeater moved onto lane 1 and an M4 segment added across lane 5.
 
+The lane abstract's bloated M5 obstruction runs to the lane's edge over the
+lane's own edge pins, which are 1 um deep, so a wire that reaches such a pin
+lies inside the obstruction by a few tens of nanometres. Up to 1140d91 the
+report counted these as crossing wires inside a lane (21 to 23 from f8cdc40
+on) although sign-off's drc passed. On the routed 1140d91 database every one
+of them was read: each enters by 56 to 72 nm and ends on a pin of its own
+net on that lane. From then on a crossing wire may enter a lane's
+obstruction only where the part inside lies within a pin of its own net on
+that lane. The changed rule was seen to fail on two copies of the 1140d91
+database written by ``flow/valongo_pim/bus_report_bad.tcl``: one with an M5
+path of a crossing net 20 um inside lane 5, and one with the same net's wire
+at lane 0's ``op_code[1]`` pin carried 3 um into the lane, past the pin.
+
 Floorplan
 ---------
 
@@ -466,10 +479,10 @@ repeaters onto long nets and routed the nets beside the keep-out's south
 edge again (``runs/valongo_pim/bus_report_1140d91.txt``), it counts the
 same 663 repeaters at the same rows, driver to repeater 37.4 to 192.2 um
 (mean 96.9) and repeater to farthest load 3.2 to 184.7 um (mean 111.5),
-with 4,557 um of M6 and 7,571 um of M7 over lane 1, finds no top cell over
-a lane, and fails on the same 23 crossing wires; sign-off's drc and routing
-pass there. The table above stays that of 124ca2e until the report passes
-again.
+with 4,557 um of M6 and 7,571 um of M7 over lane 1, and finds no top cell
+over a lane. With the pin rule above it passes there: the 23 wires enter
+only at their own pins (``runs/valongo_pim/bus_report_1140d91.txt``). The
+table above is still that of 124ca2e.
 
 The ASAP7 row is 0.27 um, so the repeaters fill one or two rows apart. Over
 lanes 1 and 5 the router took M7 for more of the run than M6. The M3 and M5
@@ -732,7 +745,7 @@ Open
 - The column 0 stage from S1 to S2, the command net from column 3 and the
   drain return from column 0 have no timing of their own in this note. Flat
   timing with extracted parasitics gives them.
-- The figures are those of the routed build at 124ca2e. The report has
-  run on the routed f8cdc40, b0a9abc, dfde3a9, 7d914eb and 1140d91 builds
-  and fails on all of them on crossing wires inside a lane's obstruction,
-  so the tables were not replaced.
+- The figures are those of the routed build at 124ca2e. The report failed
+  on the routed f8cdc40, b0a9abc, dfde3a9 and 7d914eb builds on wires that
+  enter a lane's obstruction at their own pins, and passes on 1140d91 with
+  the pin rule; the tables have not yet been replaced by 1140d91's.

@@ -10,6 +10,16 @@ proc fail {what detail} {
 }
 proc um {value} { return [format %.3f [expr {$value / double($::dbu)}]] }
 proc plain {name} { return [string map {\\ {}} $name] }
+# A box in a lane master's coordinates, in the die's, for lanes placed R0 or MX.
+proc lane_box {inst x0 y0 x1 y1} {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set flipped0 [expr {[$box getDY] - $y1}]
+    set y1 [expr {[$box getDY] - $y0}]
+    set y0 $flipped0
+  }
+  return [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]]
+}
 
 if {![file exists $database]} {
   fail database "$database does not exist"
@@ -363,7 +373,11 @@ if {![llength $repeaters]} {
   puts "crossing output nets [llength $outputs]: [layer_summary crossing_outputs $outputs]"
 
   # Wire of the crossing nets that lies over a lane, by lane and layer. On the lane's own layers it may
-  # only use the edge strips that the abstract leaves unobstructed.
+  # only use the edge strips that the abstract leaves unobstructed, and enter the obstruction only where
+  # it meets a pin of its own net on that lane: the abstract's bloated obstruction runs to the lane's
+  # edge over the lane's own edge pins, so a wire that reaches such a pin lies inside it by the pin's
+  # depth (56 to 72 nm on the routed 1140d91 database, on all 23 wires that the report had flagged
+  # since f8cdc40). The part of the wire inside the obstruction must lie within that pin's box.
   set blocked [dict create]
   dict for {lane inst} $lanes {
     set box [$inst getBBox]
@@ -386,6 +400,7 @@ if {![llength $repeaters]} {
   if {![dict size $blocked]} { fail crossing "the lane abstract has no routing obstructions" }
   set over [dict create]
   set inside [dict create]
+  set pin_entries [dict create]
   foreach net [concat $inputs $outputs] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
@@ -409,7 +424,26 @@ if {![llength $repeaters]} {
         foreach area [dict get $blocked $layer] {
           lassign $area lane x0 y0 x1 y1
           if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
-            dict set inside "[plain [$net getName]] $layer $lane" 1
+            set cx0 [expr {max([$shape xMin], $x0)}]
+            set cy0 [expr {max([$shape yMin], $y0)}]
+            set cx1 [expr {min([$shape xMax], $x1)}]
+            set cy1 [expr {min([$shape yMax], $y1)}]
+            set at_pin 0
+            foreach iterm [$net getITerms] {
+              if {[[$iterm getInst] getName] ne $lane} continue
+              foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach pin_box [$mpin getGeometry] {
+                  if {[$pin_box getTechLayer] eq "NULL" || [[$pin_box getTechLayer] getName] ne $layer} continue
+                  lassign [lane_box [dict get $lanes $lane] [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] px0 py0 px1 py1
+                  if {$cx0 >= $px0 && $cy0 >= $py0 && $cx1 <= $px1 && $cy1 <= $py1} { set at_pin 1 }
+                }
+              }
+            }
+            if {$at_pin} {
+              dict set pin_entries "[plain [$net getName]] $layer $lane" 1
+            } else {
+              dict set inside "[plain [$net getName]] $layer $lane" 1
+            }
           }
         }
       }
@@ -417,10 +451,11 @@ if {![llength $repeaters]} {
   }
   set text [lmap key [lsort -dictionary [dict keys $over]] {list $key [um [dict get $over $key]]}]
   puts "crossing wire over lanes (um): [join $text {, }]"
+  puts "crossing [dict size $pin_entries] wires enter a lane's obstruction only within a pin of their own net on that lane"
   if {[dict size $inside]} {
-    fail crossing "[dict size $inside] crossing wires inside a lane's obstruction [lrange [dict keys $inside] 0 2]"
+    fail crossing "[dict size $inside] crossing wires inside a lane's obstruction away from their own pins [lrange [dict keys $inside] 0 2]"
   } else {
-    puts "crossing no wire inside a lane's obstruction on [lsort -dictionary [dict keys $blocked]]"
+    puts "crossing no wire inside a lane's obstruction away from its own pins on [lsort -dictionary [dict keys $blocked]]"
   }
 }
 
