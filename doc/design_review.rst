@@ -237,11 +237,13 @@ are named by their plusarg.
        own routes, a band along the keep-out's south edge closed for the
        routers) left no pin over the slew limit at SS, TT or FF and no
        router marker: the top's sign-off run at 1140d91 passes electrical
-       and routing (``runs/valongo_pim/eco.rst``, Slew fix). The bus report
-       still finds 23 crossing wires inside a lane's M5 obstruction.
+       and routing (``runs/valongo_pim/eco.rst``, Slew fix). The bus
+       report's 23 crossing wires inside a lane's M5 obstruction all end on
+       their own 1 um pins, 56 to 72 nm inside; with the rule that allows
+       that, the report passes at 1140d91.
      - top global route; make signoff at f8cdc40, b0a9abc, 61be977,
        7d914eb and 1140d91; top global route at 743a893
-     - slew and routing closed at 1140d91; bus report open
+     - closed at 1140d91
    * - G4
      - The north M7 crossing of 1,100 wires, east of the keep-out, fits at
        full track pitch only (68 to 84% of the free M7 tracks) once the
