@@ -21,17 +21,20 @@ plan. This note gives the stations by instance, where they sit, the routes
 and the cycle counts.
 
 Placed positions, layers, repeater pitch and routed lengths in this note are
-those of the bus report of the routed build at 124ca2e (the top database of
-the ``make signoff`` run at ea6b09f, whose flow and design are those of
-124ca2e). ``make valongo_pim-bus-report`` reads the routed top (``BUS_DB``,
-by default ``build/valongo_pim/final.odb``) and writes
+those of the bus report of the routed build at 1140d91, taken on the top
+database of the ``make signoff`` run at 1140d91
+(``runs/valongo_pim/bus_report_1140d91.txt``). The report was written by the
+script at 2ca9216, which has the pin rule described below.
+``make valongo_pim-bus-report`` reads the routed top (``BUS_DB``, by default
+``build/valongo_pim/final.odb``) and writes
 ``build/valongo_pim/reports/bus_report.txt``. A later build replaces the
 figures by running the target again. The report fails when a station group
 has no flops, a route reaches none of its ends, a net on a route or at a
 crossing repeater has no routed wire, a crossing wire lies inside a lane's
 obstruction or a top cell lies over a lane. It was seen to fail on the placed
-database of the same build (every route unrouted) and on a copy of the routed
-one with a repeater moved onto lane 1 and an M4 segment added across lane 5.
+database of the 124ca2e build (every route unrouted) and on a copy of its
+routed one with a repeater moved onto lane 1 and an M4 segment added across
+lane 5.
 
 The lane abstract's bloated M5 obstruction runs to the lane's edge over the
 lane's own edge pins, which are 1 um deep, so a wire that reaches such a pin
@@ -129,17 +132,17 @@ Broadcast bus
      - north input register
      - ``u_channel_if.beat_data``
      - 512
-     - north strip, x = 135.7 to 334.2
+     - north strip, x = 135.8 to 334.1
    * - 1
      - dispatch FIFO entry
      - ``u_dispatch_fifo.g_entry[0..3].entry_data``
      - 4 x 512
-     - band, x = 136.7 to 334.8
+     - band, x = 137.9 to 334.3
    * - 2
      - root station S1
      - ``u_root_station.out_data``, ``out_valid``, ``out_kind``
      - 514
-     - band, x = 139.6 to 336.3
+     - band, x = 141.8 to 335.6
    * - 3
      - column station S2
      - ``g_column[c].u_station.out_data``, ``out_valid``, ``out_kind``
@@ -165,16 +168,16 @@ The routes are as follows.
 
 - S0 to the FIFO: down across the R0 row, over lanes 1 to 3 and the
   channels between them. The stage has no logic, only the wire and its
-  fan-out to the four entries. M7 carries 38% of its routed length.
+  fan-out to the four entries. M7 carries 29% of its routed length.
 - FIFO to S1: inside the band. The head select is the only logic.
 - S1 to S2: along the band. Column 2 is beside the root station, column 3
   lies east of it, and column 1 west of it and east of the keep-out. The
-  router split the band run between M4 and M6 (to column 1, 31% M4 and
-  24% M6).
+  router split the band run between M4 and M6 (to column 1, 30% M4 and
+  25% M6).
 - S2 to the lanes: a drop on M3 and M5 from the band to the window of the R0
-  lane, and the same to the window of the MX lane. At column 0 the longest
-  net is 89.5 um, at columns 1 and 2 about 144 um. The south row needs no
-  extra stage.
+  lane, and the same to the window of the MX lane. The longest net is
+  93.5 um at column 0, 152.5 um at column 1 and 142.9 um at column 2. The
+  south row needs no extra stage.
 
 The routed lengths by layer are given in section Routed lengths.
 
@@ -222,9 +225,10 @@ The RTL gives every column station its own operation register, but the four
 copies have the same inputs, and synthesis kept only column 3's. Columns 0
 to 2 hold the 512 data flops alone. Column 3's 21 operation, valid and kind
 flops drive those pins of all eight lanes, so the command no longer travels
-with the broadcast. Its longest net runs 645.0 um from column 3 toward
-lane 0. The stage count is unchanged, but the wire is more than four times
-the longest drop from a column station to its own lanes.
+with the broadcast. The longest net on the route from column 3 to the lanes
+is 235.4 um. The stage count is unchanged, but that wire is about one and a
+half times the longest drop from a column station to its own lanes
+(152.5 um at column 1).
 
 Three single wires go to each lane's far edge rather than its bus window.
 ``lane_rst_n[c]`` comes from the second stage of ``u_reset_pipe`` and feeds
@@ -257,17 +261,17 @@ Drain bus
      - merge FIFO entry
      - ``u_merge_fifo.g_entry[0..7].entry_data``
      - 8 x 512
-     - band, x = 133.9 to 338.5
+     - band, x = 135.5 to 338.6
    * - 3
      - merge FIFO output register
      - ``u_merge_fifo.out_data``, ``out_valid``
      - 513
-     - band, x = 138.6 to 335.0
+     - band, x = 139.3 to 335.3
    * - 4
      - write skid
      - ``u_wr_skid.wr_data``, ``spare_data``
      - 513, 512
-     - north strip, x = 137.7 to 333.9
+     - north strip, x = 138.0 to 333.6
 
 A DRAIN operation names one half of the lanes, so each drain station takes
 one word per cycle and the merge FIFO writes a beat when all four stations
@@ -277,7 +281,7 @@ a low ``wr_ready`` parks it in ``spare_data``.
 
 The drain words run east along the band to the merge FIFO, those of column 0
 by the keep-out detour. Columns 1 to 3 reach the FIFO with nets of at most
-115.3 um, column 0 with nets of up to 328.8 um. The 512-bit beat then climbs
+115.4 um, column 0 with nets of up to 261.1 um. The 512-bit beat then climbs
 across the R0 row to the skid, and ``in_ready`` comes back down beside it.
 ``in_ready`` is a register output, so the return wire starts at a flop.
 
@@ -298,24 +302,24 @@ are left out.
      - centroid (um)
    * - S0, ``u_channel_if.beat_data``
      - 512
-     - 135.702 to 334.152
-     - 279.990 to 286.740
-     - 236.570, 285.391
+     - 135.756 to 334.098
+     - 280.800 to 286.740
+     - 236.543, 285.420
    * - dispatch FIFO entries
      - 2,084
-     - 136.728 to 334.800
-     - 150.390 to 173.340
-     - 237.867, 161.880
+     - 137.862 to 334.260
+     - 150.390 to 173.610
+     - 237.885, 162.048
    * - root station S1
      - 533
-     - 139.644 to 336.312
-     - 140.670 to 169.020
-     - 239.549, 154.680
+     - 141.804 to 335.556
+     - 144.180 to 169.830
+     - 239.516, 155.597
    * - sequencer
-     - 83
-     - 204.120 to 247.050
-     - 157.410 to 174.420
-     - 234.362, 164.363
+     - 79
+     - 226.098 to 247.590
+     - 145.800 to 174.420
+     - 234.777, 163.499
    * - column station 0
      - 512
      - 49.032 to 74.682
@@ -323,19 +327,19 @@ are left out.
      - 61.815, 145.908
    * - column station 1
      - 512
-     - 134.622 to 161.082
-     - 137.430 to 154.170
-     - 148.154, 146.142
+     - 135.486 to 161.784
+     - 134.460 to 157.410
+     - 148.243, 146.170
    * - column station 2
      - 512
-     - 221.832 to 248.292
+     - 221.832 to 248.076
      - 137.700 to 154.170
-     - 234.702, 146.133
+     - 234.704, 146.038
    * - column station 3
      - 533
-     - 308.232 to 335.232
-     - 136.620 to 154.170
-     - 321.089, 145.798
+     - 306.882 to 334.422
+     - 136.890 to 154.170
+     - 321.072, 145.763
    * - drain station 0
      - 129
      - 49.032 to 76.842
@@ -343,34 +347,34 @@ are left out.
      - 62.052, 137.255
    * - drain station 1
      - 129
-     - 135.054 to 163.026
-     - 134.190 to 139.320
-     - 148.373, 136.694
+     - 135.486 to 163.026
+     - 130.140 to 139.050
+     - 148.502, 136.230
    * - drain station 2
      - 129
      - 221.832 to 249.426
-     - 134.190 to 139.050
-     - 234.977, 136.690
+     - 134.460 to 139.050
+     - 234.945, 136.636
    * - drain station 3
      - 129
-     - 308.232 to 335.826
-     - 133.380 to 138.510
-     - 321.354, 135.868
+     - 306.882 to 335.826
+     - 133.650 to 138.510
+     - 321.322, 135.842
    * - merge FIFO entries
      - 4,096
-     - 133.920 to 338.472
-     - 122.850 to 158.760
-     - 228.555, 139.265
+     - 135.486 to 338.580
+     - 122.850 to 160.650
+     - 228.691, 139.312
    * - merge FIFO output register
      - 513
-     - 138.618 to 334.962
-     - 125.280 to 171.990
-     - 232.558, 142.777
+     - 139.320 to 335.340
+     - 125.010 to 167.400
+     - 232.631, 142.508
    * - write skid
      - 1,026
-     - 137.700 to 333.936
-     - 277.830 to 286.200
-     - 234.848, 282.257
+     - 137.970 to 333.558
+     - 278.370 to 286.470
+     - 234.990, 282.237
 
 The column and drain stations sit under their windows, and everything east of
 the keep-out stays in the band or the north strip. The FIFOs and the root
@@ -435,23 +439,23 @@ west of the keep-out. The repeater adds no register stage.
    * - column 0 crossing, routed
      - figure
    * - repeaters
-     - 642 (322 north, 320 south)
+     - 663 (342 north, 321 south)
    * - repeater x
-     - 82.998 to 83.862 um
+     - 83.376 to 83.916 um
    * - repeater centre y, north
-     - 176.985 to 276.075 um, 322 rows
+     - 176.985 to 276.075 um, 342 rows
    * - repeater centre y, south
-     - 11.475 to 110.295 um, 319 rows
+     - 11.475 to 110.565 um, 321 rows
    * - pitch between occupied rows
-     - 0.270 to 0.540 um, mean 0.309 north, 0.311 south
+     - 0.270 to 0.540 um, mean 0.291 north, 0.310 south
    * - driver to repeater (x plus y)
-     - 41.3 to 179.7 um, mean 111.1
+     - 37.4 to 192.2 um, mean 96.9
    * - repeater to farthest load (x plus y)
-     - 3.2 to 199.4 um, mean 102.4
+     - 3.2 to 184.7 um, mean 111.5
    * - wire over lane 1
-     - M7 13,532 um, M6 5,201 um, M3 1,517 um, M5 615 um
+     - M7 7,571 um, M6 4,557 um, M3 1,465 um, M5 911 um
    * - wire over lane 5
-     - M7 8,579 um, M6 5,561 um, M3 1,501 um, M5 621 um
+     - M7 2,404 um, M6 4,155 um, M3 1,389 um, M5 919 um
 
 On the routed f8cdc40 database the report counts 663 repeaters (342 north
 from y = 176.985 to 276.345 um, 321 south from 11.475 to 110.565 um, all at
@@ -473,28 +477,25 @@ ECO round routed the whole die again
 repeaters at the same rows, driver to repeater 37.4 to 192.2 um (mean
 97.2) and repeater to farthest load 3.2 to 184.7 um (mean 111.5), with
 4,615 um of M6 and 8,092 um of M7 over lane 1, finds no top cell over a
-lane, and fails on the same 23 crossing wires; sign-off's drc passes there
-as well. On the routed 1140d91 database, after the slew stages moved six
-repeaters onto long nets and routed the nets beside the keep-out's south
-edge again (``runs/valongo_pim/bus_report_1140d91.txt``), it counts the
-same 663 repeaters at the same rows, driver to repeater 37.4 to 192.2 um
-(mean 96.9) and repeater to farthest load 3.2 to 184.7 um (mean 111.5),
-with 4,557 um of M6 and 7,571 um of M7 over lane 1, and finds no top cell
-over a lane. With the pin rule above it passes there: the 23 wires enter
-only at their own pins (``runs/valongo_pim/bus_report_1140d91.txt``). The
-table above is still that of 124ca2e.
+lane, and fails on the same 23 crossing wires. Sign-off's drc passes there
+as well. The table above is that of the routed 1140d91 database, after the
+slew stages moved six repeaters onto long nets and routed the nets beside
+the keep-out's south edge again. The report finds no top cell over a lane
+there, and with the pin rule above it passes, because the 23 wires enter a
+lane's obstruction only within a pin of their own net on that lane.
 
 The ASAP7 row is 0.27 um, so the repeaters fill one or two rows apart. Over
-lanes 1 and 5 the router took M7 for more of the run than M6. The M3 and M5
-wire over those lanes lies in the edge strips that the lane abstract leaves
-open, and the report finds no crossing wire
-inside a lane's obstruction.
+lane 1 the router took M7 for more of the run than M6, and over lane 5 it
+took M6 for more than M7. The M3 and M5 wire over those lanes lies in the
+edge strips that the lane abstract leaves open, and the report finds no
+crossing wire inside a lane's obstruction away from the wire's own pins.
 
 S1 to S2 at column 0 is the longest broadcast stage. Its longest net is
-484.4 um, from the root station to a crossing repeater with the branches to
-the other columns, and the longest net from a repeater on to column 0 is
-268.9 um. It is the path to watch in flat timing, together with the command
-net from column 3 (section Command bus).
+299.9 um, and the same net also lies on the route to column 1. The longest
+net into a crossing repeater is 267.8 um. The longest net out of one is
+261.1 um, and it carries a drain word from column 0 to the merge FIFO. The
+stage is the path to watch in flat timing, together with the command net
+from column 3 (section Command bus).
 
 Crossings
 ---------
@@ -553,130 +554,130 @@ columns counts in each of the four routes. Lengths are in um.
      - longest net
      - nets
    * - S0 to the dispatch FIFO
-     - 2,703
-     - 18,936
-     - 6,568
-     - 15,397
-     - 4,657
-     - 29,753
-     - 78,014
-     - 151.8
-     - 1,614
+     - 3,700
+     - 23,693
+     - 7,658
+     - 16,893
+     - 5,427
+     - 23,558
+     - 80,929
+     - 143.7
+     - 1,864
    * - S1 to column 0
-     - 27,644
-     - 64,623
-     - 56,216
-     - 49,481
-     - 52,391
-     - 48,261
-     - 298,615
-     - 484.4
-     - 2,945
+     - 25,739
+     - 74,357
+     - 55,265
+     - 56,254
+     - 53,176
+     - 37,406
+     - 302,198
+     - 299.9
+     - 3,136
    * - S1 to column 1
-     - 12,449
-     - 19,897
-     - 37,408
-     - 14,110
-     - 28,699
-     - 8,235
-     - 120,798
-     - 346.4
-     - 1,634
+     - 10,727
+     - 20,276
+     - 37,078
+     - 17,150
+     - 31,187
+     - 7,704
+     - 124,122
+     - 299.9
+     - 1,676
    * - S1 to column 2
-     - 9,672
-     - 15,117
-     - 37,399
-     - 10,823
-     - 31,038
-     - 4,027
-     - 108,076
-     - 258.4
-     - 1,463
+     - 8,950
+     - 15,653
+     - 37,837
+     - 11,560
+     - 33,394
+     - 2,840
+     - 110,234
+     - 217.6
+     - 1,529
    * - S1 to column 3
-     - 6,782
-     - 12,508
-     - 30,741
-     - 8,057
-     - 24,060
-     - 2,990
-     - 85,139
-     - 258.4
-     - 1,342
+     - 6,292
+     - 12,692
+     - 28,754
+     - 7,350
+     - 23,316
+     - 2,072
+     - 80,476
+     - 217.6
+     - 1,355
    * - column 0 to lanes 0 and 4
-     - 1,040
-     - 16,444
-     - 3,011
-     - 14,956
-     - 980
-     - 1,916
-     - 38,346
-     - 89.5
+     - 1,161
+     - 17,753
+     - 3,074
+     - 13,685
+     - 903
+     - 1,882
+     - 38,457
+     - 93.5
      - 1,025
    * - column 1 to lanes 1 and 5
-     - 2,212
-     - 11,269
-     - 5,125
-     - 17,079
-     - 2,321
-     - 6,376
-     - 44,383
-     - 144.8
-     - 1,025
+     - 2,453
+     - 11,962
+     - 5,850
+     - 17,609
+     - 2,916
+     - 6,015
+     - 46,806
+     - 152.5
+     - 1,028
    * - column 2 to lanes 2 and 6
-     - 1,815
-     - 11,025
-     - 5,618
-     - 18,237
-     - 2,236
-     - 6,873
-     - 45,803
-     - 143.6
+     - 1,489
+     - 10,528
+     - 5,173
+     - 18,384
+     - 2,492
+     - 6,536
+     - 44,601
+     - 142.9
      - 1,024
    * - column 3 to all lanes
-     - 2,887
-     - 9,084
-     - 7,896
-     - 19,857
-     - 7,333
-     - 10,430
-     - 57,488
-     - 645.0
-     - 1,109
+     - 4,060
+     - 11,121
+     - 9,744
+     - 21,182
+     - 6,763
+     - 10,855
+     - 63,725
+     - 235.4
+     - 1,214
    * - crossing repeater inputs
-     - 10,973
-     - 22,578
-     - 10,429
-     - 12,214
-     - 17,169
-     - 25,525
-     - 98,887
-     - 484.4
-     - 642
+     - 8,915
+     - 25,445
+     - 8,576
+     - 11,849
+     - 12,326
+     - 9,635
+     - 76,746
+     - 267.8
+     - 663
    * - crossing repeater outputs
-     - 4,107
-     - 22,511
-     - 7,186
-     - 19,241
-     - 6,546
-     - 10,396
-     - 69,986
-     - 268.9
-     - 642
+     - 4,858
+     - 23,205
+     - 7,462
+     - 22,551
+     - 7,542
+     - 14,225
+     - 79,842
+     - 261.1
+     - 663
    * - drain 0 to the merge FIFO
-     - 5,167
-     - 15,028
-     - 5,043
-     - 6,871
-     - 5,963
-     - 10,146
-     - 48,218
-     - 328.8
-     - 628
+     - 5,544
+     - 10,727
+     - 5,205
+     - 5,662
+     - 6,057
+     - 7,852
+     - 41,047
+     - 261.1
+     - 481
 
-The lanes' drain pins reach their drain stations with nets of 44.0 um
-(column 0) to 75.8 um (column 1). Drains 1 to 3 reach the merge FIFO with
-4,590 to 8,746 um in all, mostly on M2 to M4, and a longest net of 77.8 to
-115.3 um.
+The lanes' drain pins reach their drain stations with nets of 47.3 um
+(column 0) to 71.9 um (column 1). Drains 1 to 3 reach the merge FIFO with
+5,254 to 8,462 um in all, mostly on M2 to M4, and a longest net of 79.0 to
+115.4 um.
 
 Cycle counts
 ------------
@@ -739,13 +740,10 @@ Open
   (section Command bus). A keep of one register per station (743a893)
   spread the clock tree and sent 125 nets round detours at global route,
   and was taken out at 4c25b4e, so on the b0a9abc route column 3's
-  registers again drive 21 command ends at each of the other six lanes.
+  registers again drive 21 command ends at each of the other six lanes, as
+  they still do on the 1140d91 route.
   Whether to keep the merge or to hold one register per column by another
   means is not decided.
 - The column 0 stage from S1 to S2, the command net from column 3 and the
   drain return from column 0 have no timing of their own in this note. Flat
   timing with extracted parasitics gives them.
-- The figures are those of the routed build at 124ca2e. The report failed
-  on the routed f8cdc40, b0a9abc, dfde3a9 and 7d914eb builds on wires that
-  enter a lane's obstruction at their own pins, and passes on 1140d91 with
-  the pin rule; the tables have not yet been replaced by 1140d91's.
