@@ -204,7 +204,10 @@ extraction at both corners). A clock wire's own delay is the same at SS and
 FF there, but its slew is about three times its delay, so a segment must
 stay near 20 ps of wire delay to keep the clock slew under 60 ps, and each
 segment needs a buffer, which brings 12 to 19 ps at SS and 8 to 11 ps at FF.
-A segment then adds about 40 ps at SS and 30 ps at FF. From the all-LVT
+A segment then adds about 40 ps at SS and 30 ps at FF, if its driver is
+strong enough that the segment's load adds little to the driver's own
+delay, which scales like a cell's; these figures are estimates from the
+extracted nets of the register tree, not from a trial. From the all-LVT
 offsets, two segments bring lanes 0, 2, 3 and 6 within 18 ps at both
 corners (lane 2: +4 / -16 ps), and one segment with one LVT stage brings
 lanes 1 and 7 within 16 ps. Lanes 4 and 5 stay as they are. Moving the
@@ -213,7 +216,9 @@ them, whose worst slack at FF in functional mode is 44.5 (lane 1), 69.7
 (lane 2), 59.8 (lane 3), 50.4 (lane 6), 46.4 (lane 7) and 107.4 ps (lane
 0), so each keeps 14 ps or more. The segments have not been built; they
 need placed buffers and a route of their nets, and a check of the clock
-slew on them.
+slew on them. The padding chains sit at each lane's clk pin in the north
+or south strip (lanes 0 to 3 at y = 278 to 280 um, lanes 6 and 7 at y = 8
+um), so the segments would run along the strips.
 
 Next
 ----
