@@ -220,6 +220,30 @@ slew on them. The padding chains sit at each lane's clk pin in the north
 or south strip (lanes 0 to 3 at y = 278 to 280 um, lanes 6 and 7 at y = 8
 um), so the segments would run along the strips.
 
+Clock nets as routed at 1140d91 (``5_3_slew_fix2`` database and its own
+extraction, read at each corner as check-final reads it), each driven by an
+LVT BUFx16f with one or two loads about 110 um away:
+
+============================  ==============  ==============
+net driver                    cell SS / FF    wire SS / FF
+============================  ==============  ==============
+``clk_lane4_0``               25.2 / 14.1 ps  30.5 / 30.1 ps
+``clk_lane5_0``               25.2 / 14.0 ps  25.9 / 25.4 ps
+``clk_lane5_2``               34.8 / 20.4 ps  35.9 / 35.3 ps
+``clk_lane4_1``               36.3 / 21.1 ps  20.8 / 20.5 ps
+``clkbuf_2_2_1_clk_regs``     27.3 / 16.4 ps  47.1 / 46.4 ps
+============================  ==============  ==============
+
+The wire part is the same at both corners, as assumed above, but it varies
+from 20 to 47 ps between nets of the same span, with the route's layers and
+detours. A detour of two LVT BUFx16f (one out about 110 um along the strip,
+one back) would add about 110 ps at SS and 88 ps at FF; with two or three
+LVT padding stages taken out of the chain it brings every padded lane's
+estimate within 14 ps at both corners. Because a net's wire part can
+differ by 15 ps from the estimate, the stage would need a second step after
+its route that takes out or adds padding stages on the route's own
+extraction.
+
 Next
 ----
 
