@@ -244,6 +244,45 @@ differ by 15 ps from the estimate, the stage would need a second step after
 its route that takes out or adds padding stages on the route's own
 extraction.
 
+Detour trial (scratch, on the 1140d91 build)
+--------------------------------------------
+
+``runs/valongo_pim/lane_clock_trial.tcl`` (the script as run, its paths
+made relative) reads the ``5_3_slew_fix2`` database, makes every lane
+branch cell LVT, and for each lane more than 20 ps early at either corner
+puts a detour of two LVT BUFx16f before the branch's last buffer, one
+beside it and one 110 um along the strip, and takes out the number of
+padding stages that the estimate above chose. The new cells were legalized
+with every other cell locked and the 108 nets of the changed chains and of
+the cells beside them routed again (533 router violations after the first
+pass, then 29, 14 and 0). Figures on the trial's own extraction, lanes'
+clk pins plus insertion against the register mean, SS / FF:
+
+=======  ==============  ==================  ==============  ================
+lane     as routed       all LVT             stages removed  after the detour
+=======  ==============  ==================  ==============  ================
+0        +1.6 / -34.5    -66.6 / -58.8       2 of 7          +45.3 / +33.6
+1        +24.8 / -29.9   -51.0 / -56.1       3 of 9          +50.5 / +34.2
+2        -5.0 / -53.5    -75.6 / -76.2       2 of 10         +30.7 / +9.9
+3        +10.0 / -38.4   -62.3 / -63.4       3 of 9          +7.8 / -0.6
+4        -0.1 / +10.7    -18.4 / +3.1        no detour       -18.4 / +3.1
+5        +11.6 / +11.2   +0.5 / +7.8         no detour       +0.5 / +7.8
+6        -7.5 / -28.6    -70.9 / -53.3       2 of 4          +10.3 / +12.8
+7        +1.6 / -19.3    -62.4 / -44.6       3 of 3          -27.2 / -8.9
+=======  ==============  ==================  ==============  ================
+
+Each detour added SS and FF delay in the same ratio, 1.30 to 1.37, which is
+what brings both corners together, but its size ranged from 92 to 159 ps at
+SS with the route it got, against the 110 ps of the estimate. Two of the
+six detoured lanes (3 and 6) are within 20 ps at both corners after the one
+step; the clk pins' slew is 20 to 26 ps. Setup stayed at +7.6 ps, and hold fell to -16.6 ps, from the
+lanes now late at FF (lane 1 moved 64 ps later there, against 44.5 ps of
+hold room into it). A second step on the route's own extraction, with
+LVT padding stages at 19 / 10.6 ps each, would bring the six detoured
+lanes within 13 ps: two more stages out of lanes 0 and 1, one out of lane
+2, and one new stage on lane 7. Lane 4 stays at -18.4 ps at SS. That step and the hold it returns have not been run,
+and the trial is not in the flow.
+
 Next
 ----
 
