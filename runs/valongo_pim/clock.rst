@@ -278,10 +278,32 @@ six detoured lanes (3 and 6) are within 20 ps at both corners after the one
 step; the clk pins' slew is 20 to 26 ps. Setup stayed at +7.6 ps, and hold fell to -16.6 ps, from the
 lanes now late at FF (lane 1 moved 64 ps later there, against 44.5 ps of
 hold room into it). A second step on the route's own extraction, with
-LVT padding stages at 19 / 10.6 ps each, would bring the six detoured
-lanes within 13 ps: two more stages out of lanes 0 and 1, one out of lane
-2, and one new stage on lane 7. Lane 4 stays at -18.4 ps at SS. That step and the hold it returns have not been run,
-and the trial is not in the flow.
+LVT padding stages at 19 / 10.6 ps each, was then run on the trial's
+route (``runs/valongo_pim/lane_clock_trial2.tcl``): for each lane the
+number of stages to take out or add that gives the smallest worse corner,
+the new stages beside the branch's last buffer, 12 nets routed again (3
+router violations after the first pass, then 0), and the result read on
+its own extraction:
+
+=======  ================  ==============  ================
+lane     before the step   stages          after the step
+=======  ================  ==============  ================
+0        +45.3 / +33.6     3 out           -7.2 / +4.4
+1        +50.5 / +34.2     3 out           -5.5 / +3.3
+2        +30.7 / +9.9      1 out           +11.1 / -0.8
+3        +7.8 / -0.6       none            +7.8 / -0.6
+4        -18.4 / +3.1      1 added         +1.1 / +13.9
+5        +0.5 / +7.8       none            +0.5 / +7.8
+6        +10.3 / +12.8     1 out           -7.5 / +2.8
+7        -27.2 / -8.9      1 added         -10.0 / -0.7
+=======  ================  ==============  ================
+
+Every lane is within 14 ps of the register mean at both corners (20
+allowed), and setup (+7.6 ps at SS) and hold (+1.3 ps, worst of SS and FF
+in both modes) are as before the trial. Each step took about 25 minutes,
+most of it the detailed router's whole-die passes. The two steps are not
+yet a stage of the flow, and neither check-final nor flat timing has been
+run on the trial's database.
 
 Next
 ----
@@ -290,3 +312,9 @@ The stations next to the keep-out need leaf groups that do not straddle it,
 and their clock wires known before the tree is balanced: either branches of their own like the lanes', placed
 along the route that the router will take, or a balance step on global-route
 parasitics. Neither has been built yet.
+
+The lanes' clock pins: make the detour trial's two steps a stage after the
+slew round (branches LVT, the detours, a route, then the padding step on
+the route's extraction and a second route), and run check-final and flat
+timing on its result; flat timing's hold at FF should be read again then,
+since the lanes early at FF moved its register mean.
