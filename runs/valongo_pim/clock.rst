@@ -301,9 +301,15 @@ lane     before the step   stages          after the step
 Every lane is within 14 ps of the register mean at both corners (20
 allowed), and setup (+7.6 ps at SS) and hold (+1.3 ps, worst of SS and FF
 in both modes) are as before the trial. Each step took about 25 minutes,
-most of it the detailed router's whole-die passes. The two steps are not
-yet a stage of the flow, and neither check-final nor flat timing has been
-run on the trial's database.
+most of it the detailed router's whole-die passes. On the trial's
+database (its netlist written without fill, its own extraction) the
+project's checks were run by hand: check-final passes every target (lane
+clk pins -10.0 to +11.1 ps at SS and -0.8 to +13.9 ps at FF), and flat
+timing passes in all four runs (setup +7.6 ps at SS func, hold +2.2 ps at
+FF func and +6.2 ps at FF shift, against -12.3 and -18.2 ps at 1140d91),
+since the register mean that sets the inputs' reference no longer sits
+early at FF. The two steps are not yet a stage of the flow, and the
+sign-off command has not been run on the trial's database.
 
 Next
 ----
@@ -315,6 +321,5 @@ parasitics. Neither has been built yet.
 
 The lanes' clock pins: make the detour trial's two steps a stage after the
 slew round (branches LVT, the detours, a route, then the padding step on
-the route's extraction and a second route), and run check-final and flat
-timing on its result; flat timing's hold at FF should be read again then,
-since the lanes early at FF moved its register mean.
+the route's extraction and a second route), and run ``make signoff`` on
+its result.
