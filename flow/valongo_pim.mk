@@ -113,7 +113,10 @@ $(eval $(call valongo_pim_stage,5_3_slew_fix,slew_fix,$(VALONGO_PIM_BUILD)/5_3_s
 # A second round of the fix's sizes and repeaters on the fix's own route, the keep-out's south band
 # still closed (runs/valongo_pim/eco.rst).
 $(eval $(call valongo_pim_stage,5_3_slew_fix2,slew_round,$(VALONGO_PIM_BUILD)/5_3_slew_fix.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_TREE_FILES)))
-$(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_slew_fix2.odb))
+# Lane clock branches: LVT, a detour of two BUFx16f for each lane early at either corner, then padding
+# stages on the route's own extraction (runs/valongo_pim/clock.rst, Detour trial).
+$(eval $(call valongo_pim_stage,5_3_lane_clock,lane_clock,$(VALONGO_PIM_BUILD)/5_3_slew_fix2.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_TREE_FILES)))
+$(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_lane_clock.odb))
 
 # The final stage writes the database, DEF, netlist, SDC and SPEF together.
 $(VALONGO_PIM_BUILD)/final.stamp: $(VALONGO_PIM_BUILD)/5_4_fill.odb $(VALONGO_PIM_FLOW)/final.tcl $(VALONGO_PIM_COMMON) \

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] session.tcl]
-read_db $build/5_3_slew_fix2.odb
+read_db $build/5_3_lane_clock.odb
 
 # FILL
 # Fillers of both flavours, so that every gap can match the implant of its neighbours. They have

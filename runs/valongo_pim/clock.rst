@@ -319,7 +319,6 @@ and their clock wires known before the tree is balanced: either branches of thei
 along the route that the router will take, or a balance step on global-route
 parasitics. Neither has been built yet.
 
-The lanes' clock pins: make the detour trial's two steps a stage after the
-slew round (branches LVT, the detours, a route, then the padding step on
-the route's extraction and a second route), and run ``make signoff`` on
-its result.
+The lanes' clock pins: the detour trial's two steps are the stage
+``5_3_lane_clock`` (``flow/valongo_pim/lane_clock.tcl``) after the slew
+round; its first run, on the 1140d91 build, brought every lane's clk pin within 13.9 ps of the register mean at both corners (0 router markers, setup +7.6 ps, hold +1.3 ps, no pin over the slew limit, stage time 57 minutes), the same figures as the trial. Next, ``make signoff`` on it.
