@@ -69,6 +69,7 @@ top, hold trim, make signoff dfde3a9  final       +7.5      0         +2.6 FF   
 top, Vt trim, make signoff 61be977    final       +7.5      0         +2.6 FF    8,299       59,373  valongo_pim/eco.rst
 top, split, make signoff 7d914eb      final       +7.7      0         +1.6 FF    8,320       59,454  valongo_pim/eco.rst
 top, slew fix, make signoff 1140d91   final       +7.7      0         +1.3 FF    8,322       59,460  valongo_pim/eco.rst
+top, lane clocks, signoff 3cdf179     final       +7.6      0         +1.2 FF    8,324       59,451  valongo_pim/clock.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros
@@ -99,3 +100,7 @@ dfde3a9 and 61be977 rows' (the trims' own reading: +7.5 ps and +2.6 ps). The 7d9
 and +1.3 ps after the slew fix's second round), area and cells the stages'
 (instances, fill excluded). The 1140d91 row is the first whose top sign-off
 run passes (SIGNOFF PASS, 29 checks; ``valongo_pim/signoff_1140d91.txt``).
+The 3cdf179 row's WNS and hold are the sign-off run's too (the lane clock
+stage's own reading: +7.6 ps and +1.3 ps), and its ``make signoff`` is the
+first in which every own check passes as well
+(``valongo_pim/own_checks_3cdf179.txt``).

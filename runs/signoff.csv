@@ -13,16 +13,16 @@ pim_lane,synth_cells,18203
 pim_lane,timed_endpoints,11598
 pim_lane,wire_length_um,101258
 valongo_pim,bench_macs_per_cycle,42.667
-valongo_pim,cell_area_um2,8017.48
+valongo_pim,cell_area_um2,8019.8
 valongo_pim,core_area_um2,96870.7
 valongo_pim,die_area_um2,97546.5
 valongo_pim,excepted_endpoints,680
 valongo_pim,exceptions,26
-valongo_pim,hold_slack_ns,0.001276
+valongo_pim,hold_slack_ns,0.001217
 valongo_pim,max_delays_ns,13.333
 valongo_pim,period_ns,1.111
-valongo_pim,power_mw,287.612
-valongo_pim,setup_slack_ns,0.007677
+valongo_pim,power_mw,287.823
+valongo_pim,setup_slack_ns,0.007618
 valongo_pim,synth_cells,33591
 valongo_pim,timed_endpoints,56988
-valongo_pim,wire_length_um,1.02093e+06
+valongo_pim,wire_length_um,1.02231e+06

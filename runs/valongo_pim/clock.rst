@@ -321,4 +321,10 @@ parasitics. Neither has been built yet.
 
 The lanes' clock pins: the detour trial's two steps are the stage
 ``5_3_lane_clock`` (``flow/valongo_pim/lane_clock.tcl``) after the slew
-round; its first run, on the 1140d91 build, brought every lane's clk pin within 13.9 ps of the register mean at both corners (0 router markers, setup +7.6 ps, hold +1.3 ps, no pin over the slew limit, stage time 57 minutes), the same figures as the trial. Next, ``make signoff`` on it.
+round; its first run, on the 1140d91 build, brought every lane's clk pin within 13.9 ps of the register mean at both corners (0 router markers, setup +7.6 ps, hold +1.3 ps, no pin over the slew limit, stage time 57 minutes), the same figures as the trial. ``make signoff`` at 3cdf179 ran with it
+(``runs/valongo_pim/own_checks_3cdf179.txt``): check-final passes every
+target, the lanes' clk pins plus insertion within -10.0 to +11.1 ps of the
+register mean at SS and -0.8 to +13.9 ps at FF, flat timing passes all four
+runs (hold +2.2 ps at FF func and +6.2 ps at FF shift), and the top's
+sign-off run passes with setup +7.6 ps, hold +1.2 ps, port skew 45.4 ps and
+clock slew 56.4 ps (``runs/valongo_pim/signoff_3cdf179.txt``).
