@@ -348,7 +348,7 @@ if {$no_parasitics} {
 
 # PORT GROUPS
 # The lane's budgets count from the mean clock arrival at the lane's own registers: an input may
-# arrive 350 ps after it, and an output must leave the top 350 ps before the next edge. For each
+# arrive its budget after it, and an output must leave the top its budget before the next edge. For each
 # group, the worst setup path through its pins at any lane is split where it enters or leaves the
 # lane (its first or last pin inside the lane, so the lane's side of the pin wire counts to the
 # lane): the top's part and the lane's part, each counted from that lane's register mean, add up
@@ -423,6 +423,102 @@ if {!$no_parasitics} {
   close $stream
 }
 
+# PORT EXTENTS
+# The budget of a port bounds every path through it, not only the group's worst, so for each lane
+# port the extremes are read at its boundary pins inside every lane (the loads of an input's net,
+# the driver of an output's net): the top's largest part, the lane's largest part, and for inputs the
+# earliest arrival, each counted from that lane's register mean, and the least hold slack. Parts come from each pin's own
+# arrival and slack, so the top's largest part and the lane's largest part may lie on different
+# paths. A port with no boundary pin or no timed pin fails the run (seen on a copy with bcast_kind
+# misspelt).
+set extent_lines {}
+if {$mode ne "func"} {
+  lappend extent_lines "port extents are read in the functional mode only"
+} elseif {!$no_parasitics} {
+  proc pin_values {pin property_prefix} {
+    set values {}
+    foreach rf {rise fall} {
+      set value [get_property $pin ${property_prefix}_$rf]
+      if {[string is double -strict $value] && abs($value) < 1e9} {
+        dict set values $rf $value
+      }
+    }
+    return $values
+  }
+  set port_names {rst_n lane_id scan_en scan_in bcast_valid bcast_kind bcast_data op_code op_row op_group
+    op_sample op_first op_half op_part drain_valid drain_data scan_out}
+  # lane_id is tied at the top and scan_en is held low in this mode, so neither is timed.
+  set constant_ports {lane_id scan_en}
+  foreach port $port_names {
+    if {$port in $constant_ports} {
+      lappend extent_lines [format "port extent %-11s constant, not timed" $port]
+      continue
+    }
+    set direction [expr {$port in {drain_valid drain_data scan_out} ? "output" : "input"}]
+    set top_max {}
+    set lane_max {}
+    set early_min {}
+    set hold_min {}
+    set boundary_count 0
+    foreach lane $lanes {
+      if {![dict exists $lane_mean $lane]} continue
+      set mean [dict get $lane_mean $lane]
+      foreach net [get_nets -quiet [list $lane/$port $lane/$port\[*\]]] {
+        foreach pin [get_pins -quiet -of_objects $net] {
+          set name [get_full_name $pin]
+          if {[get_property $pin is_hierarchical] || ![string match $lane/* $name]} continue
+          if {[get_property $pin direction] ne $direction} continue
+          incr boundary_count
+          set arrival [pin_values $pin arrival_max]
+          set slack [pin_values $pin slack_max]
+          foreach rf [dict keys $arrival] {
+            if {![dict exists $slack $rf]} continue
+            set arrived [expr {[dict get $arrival $rf] - $mean}]
+            set required [expr {[dict get $arrival $rf] + [dict get $slack $rf] - $mean}]
+            if {$direction eq "input"} {
+              set top $arrived
+              set inner [expr {$period - $required}]
+            } else {
+              set inner $arrived
+              set top [expr {$period - $required}]
+            }
+            if {$top_max eq "" || $top > [lindex $top_max 0]} { set top_max [list $top $name] }
+            if {$lane_max eq "" || $inner > [lindex $lane_max 0]} { set lane_max [list $inner $name] }
+          }
+          if {$direction eq "input"} {
+            foreach value [dict values [pin_values $pin slack_min]] {
+              if {$hold_min eq "" || $value < [lindex $hold_min 0]} { set hold_min [list $value $name] }
+            }
+            set early [pin_values $pin arrival_min]
+            foreach rf [dict keys $early] {
+              set earliest [expr {[dict get $early $rf] - $mean}]
+              if {$early_min eq "" || $earliest < [lindex $early_min 0]} { set early_min [list $earliest $name] }
+            }
+          }
+        }
+      }
+    }
+    if {!$boundary_count} {
+      lappend failures "no boundary pin inside a lane for the port $port"
+      continue
+    }
+    if {$top_max eq "" || $lane_max eq ""} {
+      lappend failures "no timed boundary pin for the port $port"
+      continue
+    }
+    set early_text [expr {$early_min eq "" ? "" : [format "  earliest %6.1f ps at %s" {*}$early_min]}]
+    if {$hold_min ne ""} {
+      append early_text [format "  hold slack %6.1f ps at %s" {*}$hold_min]
+    }
+    lappend extent_lines [format "port extent %-11s %-6s top max %6.1f ps at %s  lane max %6.1f ps at %s%s  (%d pins)" \
+      $port $direction [lindex $top_max 0] [lindex $top_max 1] [lindex $lane_max 0] [lindex $lane_max 1] \
+      $early_text $boundary_count]
+  }
+  set stream [open $out_dir/port_extents.rpt w]
+  puts $stream [join $extent_lines \n]
+  close $stream
+}
+
 # VERDICT
 set lines [list \
   "flat timing, corner $corner ($liberty_corner), mode $mode" \
@@ -432,7 +528,7 @@ set lines [list \
   [expr {$no_parasitics ? "annotation not checked, no parasitics" : $annotation_line}] \
   "setup WNS $setup_wns ps  TNS $setup_tns ps  worst slack $setup_worst ps" \
   "hold  WNS $hold_wns ps  TNS $hold_tns ps  worst slack $hold_worst ps" \
-  {*}$boundary {*}$group_lines {*}$clock_lines]
+  {*}$boundary {*}$group_lines {*}$extent_lines {*}$clock_lines]
 if {$setup_worst < 0} {
   lappend failures "setup slack $setup_worst ps"
 }
