@@ -10,9 +10,10 @@ the channel controller must provide, and how the hand-off views are used.
 The ports, commands and registers themselves are specified in Valongo-PIM
 interface.
 
-The block is not signed off yet. The views come from its best routed
-database and carry that database's open items, among them hold at FF, slew
-on the column 0 crossing and static IR drop.
+Both levels pass the sign-off command in the ``make signoff`` run at
+3cdf179, which was made on an existing build, and so do the project's own
+checks. Release 1.0, one such run from a clean checkout, has not been
+declared, and the README lists what is still open.
 
 Hand-off views
 --------------
@@ -55,7 +56,9 @@ We use them as follows.
   ``valongo_pim.gds`` in its place.
 - Die timing reads the model of its corner. For timing of the block alone,
   or flat with the die, read the netlist, the SPEF and the SDC of the mode,
-  with the lane's own views for ``pim_lane``.
+  with the lane's own views for ``pim_lane``. The lane's functional
+  constraints are ``pim_lane.sdc`` followed by ``pim_lane_budgets.sdc``,
+  which holds its port budgets after the rebudget from flat timing.
 - In functional timing ``scan_en`` must be held low. It is left free in the
   models and in the functional SDC, as in the flow, so the models also hold
   the scan ports' arcs.

@@ -614,11 +614,11 @@ Ports
      - 1,000 ps output delay
      - 1,155 ps
    * - lane input to its first register
-     - 350 ps (first cut)
-     - 1,111 - 350 - 33 = 728 ps
+     - 350 ps first cut, 440 to 780 ps after the rebudget
+     - 1,111 - 350 - 33 = 728 ps first cut, table below after it
    * - lane register to output
-     - 350 ps (first cut)
-     - 728 ps
+     - 350 ps first cut, 720 or 800 ps after the rebudget
+     - 728 ps first cut, table below after it
 
 The north budgets leave the pin wire only a few microns, so every north
 register sits beside its pin. The 228 ps paths are the only combinational
@@ -627,63 +627,159 @@ paths through the block. The opcode pins, ``rst_n``, ``cmd_ready`` and
 them. An AHB input-to-output path would have only 155 ps, so ``hreadyout``,
 ``hresp`` and ``hrdata`` come from registers.
 
-The lane port budget gives the top 350 ps on each side for the station
+The lane port budget first gave the top 350 ps on each side for the station
 register, the wire across the gap and the lane pin, and the lane the other
-728 ps. It is rebudgeted once from flat timing.
+761 ps (728 ps after the setup uncertainty). It has been rebudgeted once,
+from flat timing.
 
 Flat timing measures each port group's worst setup path at SS, split where
 it enters or leaves the lane (its first or last cell pin inside the lane),
 each part counted from that lane's register mean as the budgets are, so
 that the top's part, the lane's part and the slack add up to the period
 (``make flat-timing``, file ``port_groups.rpt`` of the SS functional run).
-On the routed dfde3a9 netlists (run at 998f0d0):
+A budget bounds every path through its ports, so the same run also reads
+each port's extremes at its boundary pins in all eight lanes: the top's
+largest part and the lane's largest part, which may lie on different paths,
+and for inputs the earliest arrival and the least hold slack at FF (file
+``port_extents.rpt``). The rebudget takes these extremes from the routed
+netlists of the ``make signoff`` run at 3cdf179. Each new maximum splits
+the spare time of its group (the period less the top's largest part and the
+lane's largest part) evenly between the two sides, rounded to 10 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 14 14 12 30
+   :widths: 22 12 12 12 10 14 18
 
-   * - group
+   * - ports
      - first cut, top / lane
-     - top's part
-     - lane's part
-     - slack
-     - worst path
-   * - ``bcast_*``
+     - top's largest part
+     - lane's largest part
+     - spare
+     - new budget, top / lane
+     - lane alone at the new budget
+   * - ``bcast_valid``, ``bcast_kind``
      - 350 / 761 ps
-     - 613.0 ps
-     - 366.1 ps
-     - +131.9 ps
-     - column 3's ``out_valid`` to lane 4's operand clock gate enable
-   * - ``op_*``
+     - 604.4 ps
+     - 374.8 ps
+     - 131.8 ps
+     - 670 / 441 ps
+     - +155.6 ps
+   * - ``bcast_data``
      - 350 / 761 ps
-     - 726.8 ps
-     - 414.0 ps
-     - -29.8 ps
-     - column 3's ``out_code[0]`` to lane 4's ``staging_enable``
-   * - ``rst_n``, ``lane_id``, scan
+     - 345.3 ps
+     - 526.5 ps
+     - 239.2 ps
+     - 460 / 651 ps
+     - +186.9 ps
+   * - ``op_code``, ``op_row``, ``op_half``
      - 350 / 761 ps
-     - 395.6 ps
-     - 609.4 ps
-     - +105.9 ps
-     - the reset pipeline's ``lane_rst_n[0]`` to lane 4's
-       ``staging_enable``
-   * - ``drain_*``
+     - 613.7 ps
+     - 448.7 ps
+     - 48.6 ps
+     - 640 / 471 ps
+     - +103.4 ps
+   * - ``op_group``
      - 350 / 761 ps
-     - 504.8 ps
-     - 151.7 ps
-     - +454.5 ps
-     - lane 3's ``drain_valid`` to drain station 3's ``out_data[107]``
+     - 731.5 ps
+     - 463.4 ps
+     - -83.9 ps
+     - 640 / 471 ps
+     - +103.4 ps
+   * - ``op_sample``
+     - 350 / 761 ps
+     - 765.5 ps
+     - 351.5 ps
+     - -6.0 ps
+     - 750 / 361 ps
+     - +105.8 ps
+   * - ``op_first``, ``op_part``
+     - 350 / 761 ps
+     - 677.8 ps
+     - 219.6 ps
+     - 213.6 ps
+     - 780 / 331 ps
+     - +206.0 ps
+   * - ``rst_n``
+     - 350 / 761 ps
+     - 378.6 ps
+     - 604.6 ps
+     - 127.8 ps
+     - 440 / 671 ps
+     - +209.3 ps
+   * - ``scan_in``
+     - 350 / 761 ps
+     - 479.5 ps
+     - 317.0 ps
+     - 314.5 ps
+     - 640 / 471 ps
+     - +269.3 ps
+   * - ``lane_id``, ``scan_en``
+     - 350 / 761 ps
+     - none
+     - none
+     - none
+     - 350 / 761 ps
+     - +569.2 ps (``lane_id``)
+   * - ``drain_valid``, ``drain_data``
+     - 350 / 761 ps
+     - 510.0 ps
+     - 185.7 ps
+     - 415.3 ps
+     - 720 / 391 ps
+     - +182.2 ps
+   * - ``scan_out``
+     - 350 / 761 ps
+     - 685.4 ps
+     - 183.3 ps
+     - 242.3 ps
+     - 800 / 311 ps
+     - +156.7 ps
 
-Three of the four worst paths end in lane 4, across the keep-out from
-column 3's registers. The top's part is over its 350 ps in all four groups,
-while the lanes use 152 to 609 ps of their 761. Synthesis merged the
-column stations' command and valid registers into column 3's (Valongo-PIM
-bus plan, section Command bus), so lane 4's command inputs come from
-column 3 across the die and through a column 0 crossing repeater. The
-command path's two parts add up to 1,140.8 ps, more than the period, so no
-split of the budget mends it: the top's part must shrink (one register per
-column station, or one nearer lane 4). The rebudget has not been made, and
-the lane is still signed off against the first cut.
+The last column is the worst setup slack of the group's paths in the routed
+lane of 3cdf179, timed alone at SS in the functional mode against the new
+budgets (an OpenROAD session outside the flow). The sign-off command's
+timing checks on the same lane with the new budgets pass as well
+(``signoff run --only`` with sdc, slack, clocks, constrained, exceptions,
+corners and parasitics: setup +17.8 ps at SS, hold +7.1 ps, and +156.7 ps
+on ``scan_out``). The lane's whole sign-off run under the new budgets comes
+from the next ``make signoff``. ``lane_id`` is tied at the top and
+``scan_en`` is held in both sign-off modes, so flat timing gives them no
+figure and they keep the first cut.
+
+The new budgets stand in ``flow/constraints/pim_lane_budgets.sdc``, which
+sign-off and the hand-off views read after ``pim_lane.sdc``. The flow still
+builds the lane against the first cut, which leaves the lane more time than
+the new budgets, so sign-off is the stricter of the two. A lane built
+against the new budgets (a scratch build) placed differently from global
+placement on, while a rebuild with the first cut gave the same global
+placement byte for byte. The top's stages from synthesis on read the lane's
+views, so building the lane against the new budgets means building the top
+again as well. That is left for after release 1.0.
+
+On ``op_group`` and ``op_sample`` the top's largest part and the lane's
+largest part add up to more than the period, so no split holds both sides.
+They lie in different lanes (the top's at lanes 0 and 4, the lane's at lane
+5), which is why flat timing still passes. Both groups keep the lane's part
+with 8 and 10 ps to spare, and the top stays over its budget by 91.5 ps and
+15.5 ps. The cause is the merged command registers: synthesis merges the
+column stations' equal command registers into column 3's, so lanes 0 and 4
+take their command inputs from column 3 across the die (Valongo-PIM bus
+plan, section Command bus). One register per column station would shorten
+the top's part, and the item stays open until it is built.
+
+At the new budgets, the lane timed alone has 62 to 143 ps more setup slack
+on its input groups than flat timing's largest lane part leaves, and on its
+output groups between 23 ps less and 29 ps more. We have not traced the
+difference. Flat timing derates the capture clock over the top's tree as
+well as the lane's, which could account for part of it on the inputs, so
+the flat figures are the ones the budgets follow.
+
+The inputs' minimum of 25 ps is kept. At FF the top delivers ``bcast_data``
+as early as -2.1 ps from the lane's register mean (``u_lane1``), below the
+minimum, yet flat timing gives the lanes' input paths at least +12.1 ps of
+hold slack at FF in the functional mode, because the lanes hold these paths
+with more margin than the minimum asks. A minimum matched to the top's
+delivery would have the lane repair hold that flat timing does not see.
 
 The bus inputs of the lane (``bcast_*`` and ``op_*``) also have a minimum
 delay of 25 ps from the mean clock arrival, in both modes. They come straight

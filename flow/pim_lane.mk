@@ -152,7 +152,7 @@ $(PIM_LANE_BUILD)/views/pim_lane_insertion.txt: $(PIM_LANE_BUILD)/views/pim_lane
 	cat $(PIM_LANE_BUILD)/views/insertion_slow.txt $(PIM_LANE_BUILD)/views/insertion_fast.txt > $@
 	if [ "$(PIM_LANE_VIEW_STAGE)" = final ]; then \
 	  cp $(PIM_LANE_BUILD)/final.v $(PIM_LANE_BUILD)/final.spef $(PIM_LANE_BUILD)/views/ && \
-	  cp flow/constraints/pim_lane.sdc $(PIM_LANE_BUILD)/views/pim_lane.sdc; fi
+	  cp flow/constraints/pim_lane.sdc flow/constraints/pim_lane_budgets.sdc $(PIM_LANE_BUILD)/views/; fi
 
 # GDS
 # The kit has no layout for the memories, so they stay empty cells under their LEF names.

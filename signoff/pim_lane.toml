@@ -9,7 +9,7 @@ gds = "build/pim_lane/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/pim_lane.sdc"]
+sdc = ["flow/constraints/pim_lane.sdc", "flow/constraints/pim_lane_budgets.sdc"]
 
 [[mode]]
 name = "shift"
@@ -36,13 +36,77 @@ names = ["op_group[3]"]
 reason = "the command bus carries a 4-bit group index for every COLUMNS setting; with six columns there are six groups and bit 3 is always 0"
 
 # PORT BUDGETS
-# The bus inputs change no earlier than 25 ps after the mean clock arrival, the column station register's
-# clock-to-output at FF. Flat timing holds the top to it.
+# Rebudgeted once from flat timing (specification, section Ports), in pim_lane_budgets.sdc. The bus inputs
+# change no earlier than 25 ps after the mean clock arrival, the column station register's clock-to-output at FF.
 [[timing.port]]
-name = ["bcast_*", "op_*"]
+name = ["bcast_valid", "bcast_kind"]
 modes = ["func"]
-input_ns = [0.025, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.025, 0.670]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["bcast_data*"]
+modes = ["func"]
+input_ns = [0.025, 0.460]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["op_code*", "op_row*", "op_half", "op_group*"]
+modes = ["func"]
+input_ns = [0.025, 0.640]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["op_sample*"]
+modes = ["func"]
+input_ns = [0.025, 0.750]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["op_first", "op_part"]
+modes = ["func"]
+input_ns = [0.025, 0.780]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.800]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["drain_*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.720]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
