@@ -93,7 +93,7 @@ flat-timing:
 	      FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	      FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
 	      sta -no_init -exit scripts/flat_timing.tcl > $$out/sta.log 2>&1 || status=1; \
-	    grep -E '^(NOTE|ERROR|FAIL|FLAT TIMING|annotation|setup|hold|into|out of|port group|port extent|u_lane|top reg|clock arr)' $$out/sta.log; \
+	    grep -E '^(NOTE|ERROR|FAIL|FLAT TIMING|annotation|setup|hold|into|out of|slew|port group|port extent|u_lane|top reg|clock arr)' $$out/sta.log; \
 	  done; \
 	done; \
 	exit $$status

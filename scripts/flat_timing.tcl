@@ -346,6 +346,46 @@ if {$no_parasitics} {
   lappend clock_lines [format "top clk registers %s" [arrival_summary $top_registers]]
 }
 
+# SLEW
+# The lanes' views carry no slew limit on their inputs, so the top's own checks never see the
+# slew that a top wire brings to a lane's first cell. Flat timing holds every pin to its Liberty
+# limit. A pin on a net that a tie cell drives is left out, because its net never switches.
+set slew_lines {}
+if {!$no_parasitics} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set slew_over {}
+  set slew_constant 0
+  foreach line [split $text "\n"] {
+    if {![regexp {VIOLATED} $line]} continue
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name limit slew slack]} {
+      lappend failures "an unread line in the slew report: $line"
+      continue
+    }
+    set tied 0
+    foreach driver [get_fanin -to [get_pins $name] -flat -pin_levels 1 -trace_arcs all] {
+      if {[get_property $driver direction] ne "output"} continue
+      if {[regexp {^TIE(HI|LO)} [get_property [get_cells -of_objects $driver] ref_name]]} { set tied 1 }
+    }
+    if {$tied} {
+      incr slew_constant
+      continue
+    }
+    lappend slew_over [list $name $slew $limit]
+  }
+  set slew_over [lsort -real -decreasing -index 1 $slew_over]
+  set slew_text [format "slew %d pins over their limit, %d more on tied nets left out" [llength $slew_over] $slew_constant]
+  if {[llength $slew_over]} {
+    append slew_text [format ", worst %s ps at %s (limit %s ps)" [lindex $slew_over 0 1] [lindex $slew_over 0 0] [lindex $slew_over 0 2]]
+    lappend failures "[llength $slew_over] pins over their slew limit"
+  }
+  lappend slew_lines $slew_text
+  set stream [open $out_dir/slew.rpt w]
+  foreach entry $slew_over { puts $stream [join $entry "  "] }
+  close $stream
+}
+
 # PORT GROUPS
 # The lane's budgets count from the mean clock arrival at the lane's own registers: an input may
 # arrive its budget after it, and an output must leave the top its budget before the next edge. For each
@@ -528,7 +568,7 @@ set lines [list \
   [expr {$no_parasitics ? "annotation not checked, no parasitics" : $annotation_line}] \
   "setup WNS $setup_wns ps  TNS $setup_tns ps  worst slack $setup_worst ps" \
   "hold  WNS $hold_wns ps  TNS $hold_tns ps  worst slack $hold_worst ps" \
-  {*}$boundary {*}$group_lines {*}$extent_lines {*}$clock_lines]
+  {*}$boundary {*}$slew_lines {*}$group_lines {*}$extent_lines {*}$clock_lines]
 if {$setup_worst < 0} {
   lappend failures "setup slack $setup_worst ps"
 }

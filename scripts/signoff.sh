@@ -19,7 +19,7 @@ declare -A figures=(
   [check_final]='^(FAIL|PASS check_final)'
   [ir_share]='^(PASS|FAIL) (sum|ir_share)'
   [bus_stages]='^(PASS|FAIL) '
-  [flat_timing]='^(ERROR|annotation|setup WNS|hold  WNS|FAIL|FLAT TIMING)'
+  [flat_timing]='^(ERROR|annotation|setup WNS|hold  WNS|slew |FAIL|FLAT TIMING)'
   [scan_shift_lane]='^SCAN (PASS:|FAIL)'
   [scan_shift_top]='^SCAN (PASS:|FAIL)'
 )
