@@ -769,10 +769,12 @@ the top's part, and the item stays open until it is built.
 
 At the new budgets, the lane timed alone has 62 to 143 ps more setup slack
 on its input groups than flat timing's largest lane part leaves, and on its
-output groups between 23 ps less and 29 ps more. We have not traced the
-difference. Flat timing derates the capture clock over the top's tree as
-well as the lane's, which could account for part of it on the inputs, so
-the flat figures are the ones the budgets follow.
+output groups between 23 ps less and 29 ps more. On the one input path
+traced (``op_row[2]`` into lane 5) most of the difference is the slew that
+the top's wire brings to the lane's input buffer, 410 ps at SS against a
+BUFx4's in the lane's own timing, which makes the buffer take 117.7 ps
+instead of about 20 ps (Valongo-PIM run record, Slew at the lanes' inputs).
+The flat figures are the ones the budgets follow.
 
 The inputs' minimum of 25 ps is kept. At FF the top delivers ``bcast_data``
 as early as -2.1 ps from the lane's register mean (``u_lane1``), below the
