@@ -24,11 +24,20 @@ if {$stage eq "final"} {
 }
 
 # TIMING MODEL
+set input_slew_limit 300
 set lib_file $view_dir/pim_lane_$label.lib
 write_timing_model -library_name pim_lane_$label $lib_file
 set handle [open $lib_file r]
 set text [read $handle]
 close $handle
+# The model leaves the inputs without a slew limit, so the top would never see the slew that its wire
+# brings to a lane's first cell. Each input but clk takes the cells' 320 ps less 20 ps, the most that the
+# lane's own wire from a pin to its first cell added in flat timing at 3cdf179.
+set text [regsub -all {(pin\("(?!clk")[^"]*"\) \{\n\s*direction : input;\n)} $text "\\1      max_transition : $input_slew_limit;\n"]
+if {[regexp -all {max_transition : } $text] == 0} {
+  puts "FAIL views: no input pin got a slew limit in $lib_file"
+  exit 1
+}
 set handle [open $lib_file w]
 puts $handle "/* $note */"
 puts -nonewline $handle $text

@@ -3,6 +3,13 @@ read_db $build/3_2_scan_chains.odb
 read_slow_corner
 read_constraints
 restrict_cells
+
+# TIES
+# Synthesis shares one tie cell of each kind across the die, and the lanes' lane_id pins then sit at the
+# end of wires up to 300 um long. Each load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
+
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

@@ -41,8 +41,13 @@ any pin over it, leaving out pins on nets that a tie cell drives. On the
 with 12 tied pins left out (``make flat-timing``, file ``slew.rpt``). The
 miss stands in ``signoff/pending``.
 
-Fix, not yet made: a slew limit on the inputs of the lane's views (about
-300 ps, the input buffers' 320 ps less the lane's own wire), so that the
-top's repairs buffer these nets from placement on and its sign-off checks
-them. At 300 ps the top view has 326 pins over it at SS, 30 over 320 ps.
-It changes the lane's views, so every top stage runs again.
+The fix is a slew limit on the inputs of the lane's views, 300 ps (the
+input buffers' 320 ps less the lane's own wire), so that the top's repairs
+buffer these nets from placement on and its sign-off checks them, and a tie
+cell of its own for each ``lane_id`` pin, placed by the top's placement
+repair. At 300 ps the 3cdf179 top has 326 lane pins over the limit at SS,
+30 over 320 ps. The fix changes the lane's views, so every top stage runs
+again. In a scratch build of the top the placement repair buffered 1,782
+nets (3,947 buffers) against 1,441 (3,241) before, for 83 um2 more cell
+area, and its global route stopped in the repair with GRT-0228 (Release
+run at 8145bfb record), so the fix has not been seen past global route.
