@@ -21,7 +21,8 @@ Four more runs of the same stage on the 3cdf179 build's tree database gave
 809148.2, 809147.9, and with one thread for the placer 809147.5 and
 809147.7 um, each a different database. The stage is not repeatable run to
 run, whatever the thread count, so no stage after it repeats the build's
-result either.
+result either. The line comes from the stage's ``optimize_mirroring`` pass:
+two runs of the stage without it gave the same database byte for byte.
 
 On the release run's placement the global route stage then stopped inside
 its repair, in the router's incremental window::
