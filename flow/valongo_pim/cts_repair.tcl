@@ -70,8 +70,9 @@ report_design_area
 global_connect
 
 # LEGALIZE
+# No mirroring pass here: on the tree's database it gave a different result in each of five runs,
+# and every stage after it then differed from run to run. Without it the stage repeats exactly.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 read_constraints_after_tree
