@@ -54,3 +54,13 @@ record stopped with GRT-0228 too, at edge (361, 240), when its window
 ended. The global route stage has no way round the fault yet, so a clean
 rebuild of the top reaches detailed routing only when its placement happens
 not to meet it, as the 3cdf179 build's did.
+
+The same scratch top, built again with the tree repair's mirroring pass
+left out (the flow from f2cb81c), passed the point where the fault had
+stopped it: its first route ended with no overflow, and the repair inside
+the window buffered 746 nets (1,142 buffers) for slew, twice the release
+run's 485, and added 2,237 hold buffers. Its first route took 36.9
+minutes against 13.2 on the 3cdf179 build, whose whole stage took about 43.
+The router's incremental update when the window ended had not finished
+after more than 25 minutes, and had not been seen to end when this record
+was written.
