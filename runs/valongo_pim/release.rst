@@ -62,5 +62,5 @@ the window buffered 746 nets (1,142 buffers) for slew, twice the release
 run's 485, and added 2,237 hold buffers. Its first route took 36.9
 minutes against 13.2 on the 3cdf179 build, whose whole stage took about 43.
 The router's incremental update when the window ended had not finished
-after more than 25 minutes, and had not been seen to end when this record
+after more than 55 minutes, and had not been seen to end when this record
 was written.
