@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 
+early_lane_views
 read_top_corners $build/4_1_cts.odb
 
 # FLOPS ON TRUNK NETS

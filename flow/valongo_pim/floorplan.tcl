@@ -3,6 +3,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $lane_views/pim_lane.lef
+early_lane_views
 read_slow_corner
 read_verilog $build/1_synth.v
 link_design valongo_pim

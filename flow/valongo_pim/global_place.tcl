@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] session.tcl]
 read_db $build/2_4_scan_swap.odb
+early_lane_views
 read_slow_corner
 read_constraints
 restrict_cells

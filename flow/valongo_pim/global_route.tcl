@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 
+early_lane_views
 read_top_corners $build/4_2_cts_repair.odb
 set_top_rc
 restrict_cells
@@ -60,13 +61,18 @@ if {$overflow > 0} {
 # spreads more than the estimate. A margin of 40 ps put 18,044 hold buffers on 15,190 endpoints, and the
 # incremental global route after them had not ended in 70 minutes; 15 ps took 2,199 and routed in 3.
 #
+# Setup repair keeps every buffer. In the release run at 8145bfb the router stopped inside the window
+# with GRT-0228 (an edge usage of 65535, a count taken below zero), raised in repair_timing -setup
+# (runs/valongo_pim/release.rst), whose buffer removal deletes nets inside the window; the 3cdf179
+# build's repair removed 5 buffers. In four trials with -skip_buffer_removal the setup repair met no fault.
+#
 # Slew is repaired without margin. With 30% on slew and 20% on capacitance the router's incremental
 # update stopped in the setup repair that followed with GRT-0229 (an edge usage of 65535).
 estimate_parasitics -global_routing
 set_max_fanout 24 [current_design]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 scan_enable 1

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] session.tcl]
 read_db $build/3_2_scan_chains.odb
+early_lane_views
 read_slow_corner
 read_constraints
 restrict_cells

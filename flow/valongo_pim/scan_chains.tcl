@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] session.tcl]
 read_db $build/3_1_global_place.odb
+early_lane_views
 read_slow_corner
 read_constraints
 set block [ord::get_db_block]

@@ -6,6 +6,44 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set threads 6
 set_thread_count $threads
 
+# LANE VIEWS BEFORE AND AFTER ROUTING
+# The lane views give every input but clk a 300 ps slew limit, so that the top sees the slew that its
+# wire brings to a lane's first cell (runs/valongo_pim/flat_slew.rst). The stages that place, build the
+# tree and route globally estimate the long wires over the lanes on the platform's signal RC, above what
+# the router gives them on M6 and M7; with the limits their repairs buffered 1,782 nets at placement
+# instead of 1,441 and 828 on the global route's wires, in the die's middle band where the route was
+# already at its fullest, and the route after that repair either did not end (with the hold buffers) or
+# left setup at -427 ps round the keep-out (runs/valongo_pim/release.rst, Global route trials). Those
+# stages therefore read a copy of each lane view without the input limits, written into the build
+# folder by lane_liberty; every stage from the detailed route on, the ECO stages that repair on
+# extracted wires among them, the hand-off views and sign-off read the views themselves.
+set lane_input_limits 1
+proc early_lane_views {} {
+  set ::lane_input_limits 0
+}
+proc lane_liberty {corner} {
+  global lane_views build
+  set view $lane_views/pim_lane_$corner.lib
+  if {$::lane_input_limits} {
+    return $view
+  }
+  set handle [open $view r]
+  set text [read $handle]
+  close $handle
+  set removed [regsub -all {(direction : input;\n)\s*max_transition : [0-9.]+;\n} $text {\1} text]
+  if {$removed == 0} {
+    puts "FAIL lane views: no input slew limit to leave out in $view"
+    exit 1
+  }
+  file mkdir $build/lane_early
+  set copy $build/lane_early/pim_lane_$corner.lib
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "lane views: $removed input slew limits left out of $copy"
+  return $copy
+}
+
 # Liberty of the slow corner, with the lane's interim view.
 proc read_slow_corner {} {
   global platform lane_views
@@ -17,7 +55,7 @@ proc read_slow_corner {} {
       read_liberty $lib/asap7sc7p5t_[subst $group]
     }
   }
-  read_liberty $lane_views/pim_lane_slow.lib
+  read_liberty [lane_liberty slow]
 }
 
 # Placement repairs setup only, so scan_en is held low here as in functional sign-off. Left free, its

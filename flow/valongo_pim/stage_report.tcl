@@ -14,7 +14,7 @@ proc read_top_corners {db_file} {
         read_liberty -corner $corner $lib/asap7sc7p5t_$group
       }
     }
-    read_liberty -corner $corner $lane_views/pim_lane_$corner.lib
+    read_liberty -corner $corner [lane_liberty $corner]
   }
   read_db $db_file
 }
