@@ -64,3 +64,64 @@ minutes against 13.2 on the 3cdf179 build, whose whole stage took about 43.
 The router's incremental update when the window ended had not finished
 after more than 55 minutes, and had not been seen to end when this record
 was written.
+
+Global route trials at 0f9b66a
+------------------------------
+
+Four sessions of the global route stage ran side by side on the scratch
+top's tree database (the flow of 0f9b66a, with the lane slew limit and
+without the mirroring pass). A clean clone of 0f9b66a, started at the same
+time, rebuilt that database byte for byte. Each trial carried the stage's
+own script with a time stamp after each step, and kept every buffer in
+the setup repair (``-skip_buffer_removal``); they differed in the hold
+margin, in the options of the window's end and in one or two windows:
+
+=====  ===========  ==================================  =========  ======================================
+Trial  Hold margin  Window end                          Windows    Result
+=====  ===========  ==================================  =========  ======================================
+A      15 ps        allow congestion, 10 passes         one        not ended after 39 minutes
+B      5 ps         allow congestion, 10 passes         one        ended in 10.5 minutes (see below)
+C      15 ps        as the stage (no options)           one        not ended after 38 minutes
+D      15 ps        allow congestion, 10 passes         two        first (slew repair only) ended in
+                                                                   11.4 minutes, second not ended
+                                                                   after 27 minutes
+=====  ===========  ==================================  =========  ======================================
+
+Trials A, C and D were stopped at those points.
+
+In all four the first route took 35.5 minutes after 7 of pin access and
+ended with no overflow after 37 congestion passes (22 in the 3cdf179
+build, 13.2 minutes). On its wires the design repair found 828 slew
+misses (704 in the 3cdf179 build) and inserted 1,354 buffers in 828 nets
+(643 in 547), in 15 minutes. The setup repair took 23 endpoints from
+-244.2 ps to +0.4 ps without a fault. With the 15 ps margin the hold repair
+found 2,179 endpoints and inserted 2,196 buffers, though the worst hold
+slack before it was +3.2 ps: every one was inside the margin, none
+failing. With 5 ps it inserted 2.
+
+Trial B, the only one whose window ended, left no overflow and 22 detours
+(the longest 673 um for 135 um of pins), but its timing on the new wires
+was far from the 3cdf179 build's at the same stage: setup -427.2 ps at
+SS (root station to the column 0 station round the keep-out, against
+-10.5 ps), hold -97.4 ps at FF (against -46.1 ps), and slews up to
+1,709 ps on rerouted wires. A stack sample of trial B during the window's
+end showed the router in its maze routing (``FastRouteCore::run``, called
+from ``updateDirtyRoutes``): the incremental update reroutes the nets of
+the new buffers and of every cell that legalization moved, and it does so
+where the first route was already at its fullest.
+
+Where: a wire-density estimate from the pins of each net (RUDY, 10 um
+bins; ``rudy_pins.tcl`` and ``rudy_map.py`` beside this record) puts the hottest bins of both tree databases in the die's middle
+band at y = 130 to 150 um, under lane columns 1 to 3, where the column
+stations sit; the scratch top's estimate is 2.2% above the 3cdf179
+build's in all and up to 693 units (13%) higher in the band's hottest
+bins. The lane slew limit adds buffers to the nets that leave those
+stations for the lanes.
+
+Change (56b6927): the stages up to global route read a copy of the lane
+views without the input slew limits, byte for byte the 3cdf179 views, and
+the detailed route and every later stage read the views themselves, so
+the ECO stages repair the lanes' inputs on extracted wires and sign-off
+holds them to the limit. The setup repair in the global route window keeps
+its buffers. The trials' hold margin of 5 ps is not taken: trial B's hold
+after the route was twice the 3cdf179 build's.
