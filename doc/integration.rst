@@ -58,7 +58,14 @@ We use them as follows.
   or flat with the die, read the netlist, the SPEF and the SDC of the mode,
   with the lane's own views for ``pim_lane``. The lane's functional
   constraints are ``pim_lane.sdc`` followed by ``pim_lane_budgets.sdc``,
-  which holds its port budgets after the rebudget from flat timing.
+  which holds its port budgets after the rebudget from flat timing. The
+  lane's models give every input but ``clk`` a 300 ps slew limit, the
+  cells' 320 ps less the 20 ps that the lane's own wire from a pin to its
+  first cell added at most in flat timing at 3cdf179, so that timing with
+  them holds the top's wires into the lanes to the cells' limit. The top's
+  stages up to global route read the models without these limits, and its
+  detailed route, ECO stages, views and sign-off read them with the limits
+  (README, Open).
 - In functional timing ``scan_en`` must be held low. It is left free in the
   models and in the functional SDC, as in the flow, so the models also hold
   the scan ports' arcs.
