@@ -66,6 +66,8 @@ proc db_net {name} {
 set over [dict create]
 foreach name $slew_before {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  # A lane's bus pin (u_lane5/bcast_data[191]) is matched by its name as reported, with a bit index.
+  if {[llength $pin] != 1} { set pin [get_pins -quiet $name] }
   if {[llength $pin] != 1} {
     puts "FAIL $label: slew report pin $name not found"
     exit 1

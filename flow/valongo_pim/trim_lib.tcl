@@ -18,7 +18,13 @@ proc db_inst {name} {
   if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
   return $inst
 }
-proc sta_pin {name} { return [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+# A name as the timer reports it: a top cell's flattened name holds brackets that are part of it, a
+# lane's bus pin (u_lane5/bcast_data[191]) a bit index, which the escaped form does not match.
+proc sta_pin {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} { set pin [get_pins -quiet $name] }
+  return $pin
+}
 
 # Cells that keep their threshold voltage: the clock tree's and the synchronizers.
 proc kept_vt {name} {

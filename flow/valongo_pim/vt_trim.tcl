@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 
-# THRESHOLD-VOLTAGE TRIM ON THE CLEAN ROUTE: SLEW, THEN HOLD
+# THRESHOLD-VOLTAGE TRIM ON THE CLEAN ROUTE: SLEW, SETUP, THEN HOLD
 # Twins of the other threshold voltage share footprint and pins, so a swap changes no wire and the
 # extraction stays valid; fill and the final stage follow. On the clean route's own extraction:
 # - Slew. The driver of each net over its slew limit at SS becomes its LVT twin, which drives harder,
@@ -90,6 +90,8 @@ set slew_before [slew_pins]
 set drivers [dict create]
 foreach name $slew_before {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  # A lane's bus pin (u_lane5/bcast_data[191]) is matched by its name as reported, with a bit index.
+  if {[llength $pin] != 1} { set pin [get_pins -quiet $name] }
   if {[llength $pin] != 1} {
     puts "FAIL Vt trim: slew report pin $name not found"
     exit 1
@@ -152,6 +154,50 @@ proc path_cells {path} {
   return [dict values $cells]
 }
 
+# SETUP
+# On the 56b6927 release run the ECO stage's own route left setup at -39.4 ps at SS, on the path from
+# the root station round the keep-out to the column 0 station (six repeaters, four of them RVT, and
+# the crossing buffer) and at -11.1 ps on rst_n into the status counters. A cell on a path under the
+# margin becomes its LVT twin where its own worst hold slack in both modes is at least 10 ps, as the
+# slew swaps above; rounds go on while they swap and setup is under the margin. Cells so made fast
+# keep under 30 ps of setup room, so the hold trim below leaves them LVT.
+set setup_margin 3.0
+set setup_swaps 0
+set setup_lines {}
+for {set round 0} {$round < 4} {incr round} {
+  set candidates [dict create]
+  set endpoints 0
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 5000 -endpoint_path_count 1] {
+    incr endpoints
+    foreach cell [path_cells $path] {
+      if {[lvt_twin $cell] ne ""} { dict set candidates [get_full_name $cell] $cell }
+    }
+  }
+  set setup_hold_room [dict create]
+  foreach mode {0 1} {
+    scan_enable $mode
+    dict for {name cell} $candidates {
+      set slack [hold_room $cell]
+      if {![dict exists $setup_hold_room $name] || $slack < [dict get $setup_hold_room $name]} {
+        dict set setup_hold_room $name $slack
+      }
+    }
+  }
+  scan_enable 0
+  set done 0
+  dict for {name cell} $candidates {
+    if {[dict get $setup_hold_room $name] < 10.0} continue
+    replace_cell $cell [lvt_twin $cell]
+    incr done
+  }
+  incr setup_swaps $done
+  lassign [figures] setup hold
+  lappend setup_lines [format "round %d: %d paths under %.0f ps, %d cells made LVT, setup %.1f ps, hold %.1f ps" \
+    $round $endpoints $setup_margin $done $setup $hold]
+  if {$done == 0 || $setup >= $setup_margin} break
+}
+puts "Vt trim, setup: [join $setup_lines {; }] ([elapsed] s)"
+
 set hold_margin 3.0
 set swapped 0
 set lines {}
@@ -185,7 +231,7 @@ puts "Vt trim, hold: [join $lines {; }] ([elapsed] s)"
 write_db $build/5_3_vt_trim.odb
 lassign [figures] setup_after hold_after
 report_stage 5_3_vt_trim [dict create setup_before $setup_before hold_before $hold_before slew_pins_before [llength $slew_before] \
-  slew_pins_after [llength [slew_pins]] lvt_swaps $slew_swaps rvt_swaps $swapped]
+  slew_pins_after [llength [slew_pins]] lvt_swaps $slew_swaps setup_lvt_swaps $setup_swaps rvt_swaps $swapped]
 if {$hold_after < 0 || $setup_after < 0} {
   puts [format "OPEN Vt trim: setup %.1f ps, hold %.1f ps left" $setup_after $hold_after]
 }
