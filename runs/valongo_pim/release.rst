@@ -125,3 +125,52 @@ the ECO stages repair the lanes' inputs on extracted wires and sign-off
 holds them to the limit. The setup repair in the global route window keeps
 its buffers. The trials' hold margin of 5 ps is not taken: trial B's hold
 after the route was twice the 3cdf179 build's.
+
+Release run from a clean clone of 56b6927
+-----------------------------------------
+
+``make signoff`` (SIGNOFF_CORES=12) started at 19:25 from a clean clone
+of 56b6927 with an empty build folder. A scratch top from another clean
+clone of 56b6927 (with the lane views of the 0f9b66a clone, byte for byte
+the release run's) ran ahead of it to global route.
+
+* Lane: built in 1,546 s and passed its sign-off run (SIGNOFF PASS, 28
+  checks; not applicable: frozen, antenna, rebuilt, levels, faults,
+  record).
+* Top through global route: the release run's tree database was the
+  0f9b66a clone's byte for byte, and its global route database and guides
+  the scratch top's byte for byte, so the stages repeat from clone to
+  clone. The first route took 10.7 minutes with 23 congestion passes and
+  no overflow; the repair in the window buffered 566 nets for slew (687
+  buffers) and added 2,062 hold buffers, and the window ended; the stage
+  took about 30 minutes, with 10 detours (the longest 386 um for 135 um of
+  pins), setup -70.5 ps at SS and hold -109.9 ps at FF on the route's
+  estimate.
+* Detailed route: no router marker; on its extraction setup +33.1 ps at
+  SS, hold -54.3 ps at FF and -86.5 ps at SS, the figures of the 3cdf179
+  build's route to the tenth.
+* ECO stage (the first stage to read the lane views with their input
+  limits): 753 slew misses, against 624 in the 3cdf179 build, took 1,069
+  buffers (335 there); its own route left 2 router markers, setup
+  -39.4 ps at SS (root station to the column 0 station round the
+  keep-out) and hold -19.6 ps at FF (lane 0 into drain station 0), with
+  236 pins over their slew limit, 121 of them lane inputs.
+* Second ECO round: 26 buffers on failing hold paths became delay cells
+  (137 in the 3cdf179 build); setup -36.9 ps, hold -19.4 ps at FF. The
+  failing hold paths run from lane 0's drain outputs through two gates to
+  drain station 0's registers, whose leaf buffer adds 117.8 ps at FF; they
+  hold no buffer that the round could make a delay cell.
+
+A trial of the threshold-voltage trim on the ECO stage's database stopped
+on the first lane pin in its slew report (``u_lane5/bcast_data[191]``):
+the stage escaped the brackets of every reported name, which fits a top
+cell's flattened name but not a lane's bus pin. With the name found as
+reported, and with a new step that makes the cells on setup paths under
+3 ps LVT twins where their hold slack allows, the trial took setup from
+-39.4 to +2.0 ps (20 swaps) and the slew misses from 235 to 70, and left
+hold at -19.6 ps. Both changes are in 3364875 (the slew split and the
+procedures of the later slew stages take the same name fix). The release
+clone was brought to 3364875 while its second ECO round ran, before any
+stage that those changes touch had started; every stage it had finished
+reads only files that 3364875 leaves unchanged, so their stamps are those
+of a clean run of 3364875.
