@@ -31,6 +31,7 @@ source [file join [file dirname [info script]] trim_lib.tcl]
 #    further east. Here a band half a gcell deep along that edge is blocked on M5 to M7 for the
 #    global and the detailed router, so the row is closed; the nets whose guides pass the band and
 #    the marker nets are routed again, and the band is taken off once the route is done.
+# 6. Hold: register inputs still under 5 ps of hold get a delay cell beside their register (below).
 # The new and resized cells are legalized with all others locked, their nets and their neighbours'
 # are routed again by the global and then the detailed router (no other wire is taken off), and
 # markers left are routed again on their own. On the new route's extraction, drivers still over the
@@ -279,6 +280,43 @@ set marker_nets [dict merge $marker_nets $band_nets]
 puts [format "$label: %d markers in the split's last router report (%s); bands on %s along the keep-out's %s edge, %d nets to route again with them" \
   [llength $split_markers] [file tail $route_report] [join $band_layers {, }] [join [dict keys $bands] { and }] [dict size $marker_nets]]
 
+# 6. HOLD DELAY CELLS
+# On the release run of 3364875 the second ECO round left hold at -19.4 ps at FF, with 136 endpoints
+# under 5 ps, every one a drain station 0 register fed from lane 0's drain outputs through two gates:
+# the station's leaf buffer adds 117.8 ps at FF, and the paths hold no buffer that the round could make
+# a delay cell (runs/valongo_pim/release.rst). Each top register input under the margin in either mode,
+# read here after the swaps above, gets an HB4xp67 (RVT) beside its register where its setup slack at
+# SS is at least 150 ps. A trial on the second round's database read 48 ps for the cell at FF and
+# 104 ps at SS: the worst endpoint went from -19.4 to +22.5 ps of hold and from 595 to 512 ps of setup.
+set hold_insert_margin 5.0
+set hold_insert_cell HB4xp67_ASAP7_75t_R
+unset_dont_use [get_lib_cells */$hold_insert_cell]
+set hold_pins [dict create]
+set hold_kept {}
+foreach mode {0 1} {
+  scan_enable $mode
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_insert_margin -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[dict exists $hold_pins $name] || [lsearch -exact $hold_kept $name] >= 0} continue
+    if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1 || [get_property $cell ref_name] eq "pim_lane"} {
+      lappend hold_kept $name
+      continue
+    }
+    dict set hold_pins $name [list $pin [get_property $path slack]]
+  }
+}
+scan_enable 0
+set hold_setup_room 150.0
+dict for {name info} $hold_pins {
+  set setup [get_property [lindex $info 0] slack_max]
+  if {![string is double -strict $setup] || $setup < $hold_setup_room} {
+    lappend hold_kept $name
+    dict unset hold_pins $name
+  }
+}
+puts "$label, hold: [dict size $hold_pins] register inputs under [format %.0f $hold_insert_margin] ps get a delay cell, [llength $hold_kept] endpoints left as they are[expr {[llength $hold_kept] ? ": [join [lrange $hold_kept 0 9] {, }]" : ""}]"
+
 # EDITS
 # The router's incremental mode starts before the first edit, so that the edits mark their nets.
 global_route -start_incremental -congestion_iterations 10 -allow_congestion
@@ -316,6 +354,29 @@ foreach plan $plans {
     [$net getName] $master_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $length [llength $moved]]
 }
 puts "$label: [llength $plans] nets split ([elapsed] s)"
+set hold_cells 0
+dict for {name info} $hold_pins {
+  set pin [lindex $info 0]
+  set old_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box [$register getBBox]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$hold_insert_cell] 0] -load_pins $pin \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name slew_fix_hold -net_name slew_fix_hold_net
+  set new_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {$new_net eq $old_net || [llength $driver] != 1} {
+    puts "FAIL $label: no delay cell before $name"
+    exit 1
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  $inst setPlacementStatus PLACED
+  lappend placed_names [$inst getName]
+  dict set touched [$old_net getName] $old_net
+  dict set touched [$new_net getName] $new_net
+  incr hold_cells
+}
+puts "$label: $hold_cells delay cells before register inputs ([elapsed] s)"
 foreach line $log { puts "  $line" }
 foreach name [dict keys $resized] {
   set inst [db_inst $name]
@@ -489,7 +550,8 @@ puts [format "$label after: setup %.1f ps at SS, hold %.1f ps, %d pins over the 
 report_stage 5_3_slew_fix [dict create setup_before $setup_before hold_before $hold_before \
   slew_pins_before [dict size $slew_before] slew_pins_after [dict size $slew_final] lvt_swaps_slew $swaps_slew \
   lvt_swaps_lane $swaps_lane resized [dict size $resized] nets_split [llength $plans] largest_move_um $largest_move \
-  rerouted_nets [dict size $touched] router_violations $violations lvt_swaps_routed $swaps_after rvt_swaps_hold $swaps_hold]
+  rerouted_nets [dict size $touched] router_violations $violations lvt_swaps_routed $swaps_after rvt_swaps_hold $swaps_hold \
+  hold_delay_cells $hold_cells]
 if {$violations > 0} {
   puts "OPEN $label: $violations router violations left for sign-off's routing check"
 }

@@ -10,6 +10,8 @@ proc db_net {name} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
   if {$net eq "NULL"} { set net [$block findNet [plain $name]] }
+  # A bus bit of the top's own wiring (column_data[1148], into a lane) is stored with escaped brackets.
+  if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} [plain $name]]] }
   return $net
 }
 proc db_inst {name} {
