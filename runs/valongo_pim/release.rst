@@ -174,3 +174,17 @@ clone was brought to 3364875 while its second ECO round ran, before any
 stage that those changes touch had started; every stage it had finished
 reads only files that 3364875 leaves unchanged, so their stamps are those
 of a clean run of 3364875.
+
+A trial of the slew fix stage, up to its legalization, on the second ECO
+round's database (standing in for the slew split's, which did not exist
+yet) stopped on ``column_data[1148]``, a bus bit of the top's own wiring
+into a lane, which the database stores with escaped brackets; the slew
+stages now look a net up in that form too. The same trial put the new
+hold step to work: 136 register inputs of drain station 0 under 5 ps of
+hold got an HB4xp67 each (48 ps at FF and 104 ps at SS in an earlier
+trial on one endpoint, which took it from -19.4 to +22.5 ps of hold and
+from 595 to 512 ps of setup), and the 177 new and resized cells were
+legalized with a largest move of 11.4 um. Neither trial routed. Both
+changes are in b86f808, which the release clone took while its trim stage
+ran, before the slew split started; the trim stage's own files are the
+same in 3364875 and b86f808.
