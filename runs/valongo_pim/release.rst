@@ -185,6 +185,10 @@ hold got an HB4xp67 each (48 ps at FF and 104 ps at SS in an earlier
 trial on one endpoint, which took it from -19.4 to +22.5 ps of hold and
 from 595 to 512 ps of setup), and the 177 new and resized cells were
 legalized with a largest move of 11.4 um. Neither trial routed. Both
-changes are in b86f808, which the release clone took while its trim stage
-ran, before the slew split started; the trim stage's own files are the
-same in 3364875 and b86f808.
+changes are in b86f808. The release clone took it at 23:02:15, one second
+after its slew split had started with the split's script of 3364875; the
+split stopped on the same net (``FAIL Slew split: net column_data[1148] of
+a pin over the slew limit is not in the database``) and the run ended with
+MAKE SIGNOFF FAIL. ``make signoff`` ran again in the same clone at 23:18:
+the split's stamp hashes its script, so it runs again with b86f808's, and
+every stage before it, whose files b86f808 leaves unchanged, stands.
