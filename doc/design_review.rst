@@ -139,7 +139,9 @@ are named by their plusarg.
      - One chain per lane, with the top's core flops spread evenly over the
        eight core chains.
      - scan shift simulation through every chain
-     - open (no scan simulation yet)
+     - closed: the scan shift simulation passes through the lane's chain and
+       the top's nine chains in ``make signoff`` at 3cdf179
+       (``runs/valongo_pim/own_checks_3cdf179.txt``)
    * - S1
      - A core reset arrives while an AHB read of a ``clk`` register waits.
        The crossing is reset under the access, which then never gets its

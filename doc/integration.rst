@@ -186,6 +186,7 @@ Clocks
 
 Both clocks must run whenever either reset is asserted, because each reset
 is taken at clock edges and reaches the other domain through synchronizers.
+``hclk`` may stop between transfers while both resets are high.
 In scan shift both clocks run at 10 ns.
 
 The block's north port budgets assume that the controller's outputs arrive
@@ -262,8 +263,8 @@ Resets
      - synchronous to ``clk``, by the system
      - synchronous to ``hclk``, by the system
    * - minimum low time
-     - 8 ``clk`` cycles and 4 ``hclk`` cycles
-     - 4 ``hclk`` cycles and 8 ``clk`` cycles
+     - across 8 rising edges of ``clk`` and 4 of ``hclk``
+     - across 8 rising edges of ``clk`` and 4 of ``hclk``
    * - clocks during reset
      - both running
      - both running
@@ -314,8 +315,8 @@ time. A write beat holds until it is taken.
 The dispatch FIFO holds four activation segments, and an ACT holds a credit
 from its acceptance until its sample starts. A tile of R rows therefore runs
 without credit stalls when the controller sends ACTs as soon as they are
-taken and the read latency from acceptance to beat stays below about 32R
-cycles.
+taken and the read latency from acceptance to beat stays below about four
+samples of max(8, R G) cycles, or 384 cycles for a 16-row tile.
 
 Register access
 ---------------
@@ -340,8 +341,9 @@ by ``hsel``. It supports a subset of the protocol.
    * - ID register
      - Zero wait states, in any core state
    * - other registers
-     - Wait states while the access crosses to ``clk``, typically 5 to 8
-       ``hclk`` cycles
+     - Wait states while the access crosses to ``clk``: 5 to 8 at the
+       nominal clocks, and at most 5 ``hclk`` plus 6 ``clk`` cycles at any
+       ratio
    * - unlisted address
      - Two-cycle ERROR response
 

@@ -109,8 +109,8 @@ ACT
 
 DRAIN
    Reads rows 0 to R - 1 of every lane out over ``wr``, in 2 x R x G x P
-   beats (16R at COLUMNS = 4, 24R at COLUMNS = 6), with R taken from the most recent accepted
-   RUN (16 after reset). Draining does not change the accumulators, so a
+   beats (16R at COLUMNS = 4, 24R at COLUMNS = 6), with R taken from the most recent legal
+   RUN (RMAX after reset). Draining does not change the accumulators, so a
    tile may be drained twice. Accumulator contents are undefined after power
    up until a clearing RUN has written them.
 
@@ -157,8 +157,9 @@ group g = 0 to G - 1, part p = 0 to P - 1, half h = 0 to 1. The beat for
 
    wr_data[128q + 32i + 31 : 128q + 32i] = acc of lane 4h + q [r][COLUMNS*g + 4p + i]
 
-for q = 0 to 3 and i = 0 to 3. Element slots at or above 32 (only with
-COLUMNS = 6) and values beyond COLUMNS within a part are +0.
+for q = 0 to 3 and i = 0 to 3. Values beyond COLUMNS within a part are +0.
+Element slots at or above 32 (only with COLUMNS = 6) are +0 once any RUN
+has written the accumulator word, and undefined before, like its values.
 
 Command acceptance
 ------------------
@@ -180,8 +181,9 @@ The state that the flags read:
   latest RUN has been written back in every lane (or no RUN has been
   accepted since reset).
 - Dispatch credits: 4 minus the segments held in the dispatch FIFO and the
-  segments owed (ACTs accepted whose beat has not arrived). A segment is
-  returned when the sequencer starts its sample.
+  segments owed (legal ACTs accepted whose beat has not arrived). A segment
+  is returned when the sequencer starts its sample. An illegal ACT takes no
+  credit.
 - Beat queue: at most 8 accepted commands with read beats may be waiting
   for beats (including ones being discarded).
 
@@ -214,7 +216,9 @@ Read beats
 ----------
 
 Beats belong to the accepted commands with read beats, in order of
-acceptance. A beat that arrives when no accepted command owes one is dropped
+acceptance. A command's beats may arrive from the edge after the one at
+which it is taken. A beat at that edge belongs to the commands taken
+before it. A beat that arrives when no accepted command owes one is dropped
 and sets STATUS.UNEXPECTED_BEAT. LOAD beats may arrive back to back at one
 per cycle; every beat of a LOAD is written to the staging at the rate it
 arrives. The dispatch FIFO never overflows because ACTs are limited by
@@ -232,7 +236,8 @@ Write beats
 ``wr_valid`` and ``wr_data`` come from registers (``wr_valid`` is also ANDed
 with ``rst_n``). A beat holds until taken. The controller may hold
 ``wr_ready`` low for any time. With ``wr_ready`` held high, a DRAIN gives one
-beat per cycle after its first beat.
+beat per cycle after its first beat, less one cycle for each LOAD beat that
+arrives meanwhile.
 
 Ordering where requests meet
 ----------------------------
@@ -240,10 +245,11 @@ Ordering where requests meet
 =================================  ==========================================
 requests                           outcome
 =================================  ==========================================
-LOAD beats while a DRAIN runs      Both proceed. In a cycle with a LOAD beat
-                                   to issue the lanes write the staging, and
-                                   the DRAIN read waits one cycle. No beat is
-                                   lost.
+LOAD beats while a DRAIN runs      Both proceed, the DRAIN only in cycles
+                                   without a LOAD beat to issue. In a cycle
+                                   with a LOAD beat to issue the lanes write
+                                   the staging, and the DRAIN read waits one
+                                   cycle. No beat is lost.
 RUN after DRAIN                    RUN is taken only after the DRAIN has
                                    issued its last accumulator read, so the
                                    new tile never overwrites undrained data.
@@ -276,7 +282,7 @@ address  name           access  content
                                 ``[4]`` a RUN is active,
                                 ``[5]`` a RUN expects samples,
                                 ``[6]`` a DRAIN is in progress,
-                                ``[7]`` LOAD beats are owed,
+                                ``[7]`` beats of a legal LOAD are owed,
                                 ``[10:8]`` dispatch credits free (0 to 4)
 0x00C    COUNTER_CLEAR  WO      write 1 to ``[0]`` clears MAC_OPS, ``[1]``
                                 STALL_CYCLES, ``[2]`` TILES; reads 0
@@ -299,8 +305,11 @@ Responses:
 - Every other listed register lives on ``clk``. A read takes a snapshot of
   the register at one ``clk`` edge through a request and acknowledge
   handshake, and a write is applied the same way; the slave inserts wait
-  states (``hreadyout`` low) meanwhile, typically 5 to 8 ``hclk`` cycles.
-  A counter read gives the value of one ``clk`` cycle, never a mix.
+  states (``hreadyout`` low) meanwhile: 5 to 8 wait states at the nominal
+  clocks, and at most 5 ``hclk`` plus 6 ``clk`` cycles at any ratio, after
+  either reset too. A counter read gives the value of one ``clk`` cycle,
+  never a mix. STATUS, the sticky bits and the counters follow the ports
+  within 2 ``clk`` cycles.
 - A write to a read-only register is ignored and completes with OKAY. For
   ID this takes no wait state; for the ``clk`` registers it takes the same
   handshake as any other access.
@@ -308,9 +317,10 @@ Responses:
   reset that follows clears it like any other core state.
 - An unlisted address, a size other than a word, or an unaligned address
   gets the two-cycle ERROR response.
-- While the core is in reset (as seen on ``hclk``), every access to a
-  ``clk`` register, new or already waiting, ends with the two-cycle ERROR
-  response, and a waiting write has no effect.
+- The core reset is seen on ``hclk`` two to three ``hclk`` cycles after
+  ``rst_n`` changes. While the core is in reset as seen there, every access
+  to a ``clk`` register, new or already waiting, ends with the two-cycle
+  ERROR response, and a waiting write has no effect.
 - IDLE and BUSY transfers get a zero-wait OKAY.
 
 Resets
@@ -342,11 +352,11 @@ reset              effect
 both               Both of the above.
 =================  ===========================================================
 
-Minimum lengths: ``rst_n`` low for at least 8 cycles of ``clk`` and 4 cycles
-of ``hclk``; ``hresetn`` low for at least 4 cycles of ``hclk`` and 8 cycles
-of ``clk``. These cover the two-stage lane reset pipeline, the broadcast
-stations and the two-flop reset synchronizers at each end of the crossings,
-with one cycle of margin for the unknown phase between the clocks.
+Minimum lengths: ``rst_n`` and ``hresetn`` each low across at least 8
+rising edges of ``clk`` and 4 of ``hclk``. These cover the two-stage lane
+reset pipeline, the broadcast stations and the two-flop reset
+synchronizers at each end of the crossings, with one cycle of margin for
+the unknown phase between the clocks.
 
 The controller must not deliver beats of commands accepted before a core
 reset; any that arrive after it are unexpected and flagged.
@@ -366,8 +376,10 @@ from the first rising edge at which ``rst_n`` is low, which is edge 0.
 - DRAIN reads in flight are dropped with the rest of the drain path. No beat
   of a DRAIN accepted before the reset is offered on ``wr`` after it, and
   the accumulators are unchanged.
-- A DRAIN accepted after the reset reads rows 0 to 15 as the completed
-  write-backs left them.
+- A LOAD beat that arrived at edge -4 or earlier is written to the staging.
+  Later ones may be lost. No staging word is partly written.
+- A DRAIN accepted after the reset reads rows 0 to RMAX - 1 as the
+  completed write-backs left them.
 - An access to a ``clk`` register whose address phase is taken while
   ``rst_n`` is low ends with ERROR, because the ``clk`` end does not answer
   during the reset. A read that ends with OKAY returns a value from before

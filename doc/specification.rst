@@ -124,7 +124,7 @@ were accepted. A typical pass over one batch runs as follows.
    accumulators with the first sample (clear) or accumulating onto them.
 #. N ACTs each bring one segment. An ACT takes a dispatch credit when it is
    accepted, and the sequencer starts a sample when its segment is in the
-   dispatch FIFO.
+   dispatch FIFO. An illegal ACT takes no credit.
 #. DRAIN reads rows 0 to R - 1 of every lane out over ``wr``, in 16R beats
    at COLUMNS = 4.
 
@@ -141,8 +141,8 @@ The read valid drops at every DRAM row switch. When the next segment of a
 running tile has not arrived, the sequencer sends no MAC operation, so all
 eight lanes stall in the same cycle. Operations already sent complete in
 the lanes, and no update is lost or repeated. A gap is hidden entirely when
-the dispatch FIFO still holds work, which is up to four samples of 8R
-cycles, or 512 cycles for a 16-row tile.
+the dispatch FIFO still holds work, which is up to four samples of
+max(8, R G) cycles, or 384 cycles for a 16-row tile.
 
 Accumulator loop
 ----------------
@@ -344,8 +344,8 @@ needs below.
      - 4 ``clk`` cycles
 
 The longest need is the core reset's 4 ``hclk`` cycles, 8.9 ns, which is 8
-``clk`` cycles at the nominal periods. We give both resets the same minimum
-of 8 ``clk`` cycles and 4 ``hclk`` cycles. Stating it in both clocks keeps it
+``clk`` cycles at the nominal periods. We give both resets the same minimum,
+low across 8 rising edges of ``clk`` and 4 of ``hclk``. Stating it in both clocks keeps it
 valid for any ratio of the two, and one rule for both resets keeps the
 system's reset controller and the testbench simple. It leaves every ``clk``
 need at least four cycles of margin.
@@ -829,10 +829,10 @@ and the segments owed, 4 - (held + owed). An ACT takes a credit when it is
 accepted, and the sequencer returns it when the sample starts. Because
 ``rd`` has no ready, counting occupancy alone would let two ACTs accepted
 before either beat arrives both see a free entry, and a beat would be lost.
-A credit is held from acceptance to sample start, and a sample takes 8R
-cycles, so four credits keep the sequencer fed when the read latency from
-ACT acceptance to its beat stays below about 32R cycles (32 at R = 1, 512
-at R = 16).
+A credit is held from acceptance to sample start, and a sample takes
+max(8, R G) cycles, so four credits keep the sequencer fed when the read
+latency from ACT acceptance to its beat stays below about four samples of
+max(8, R G) cycles, or 384 cycles for a 16-row tile.
 
 Power and Vt
 ~~~~~~~~~~~~

@@ -196,7 +196,7 @@ class Block:
         self._touched_rows = set()
 
     def _reset_control(self):
-        self.drain_rows = 16
+        self.drain_rows = self.max_rows
         self.run_rows = 0
         self.run_samples = 0
         self.run_clear = 0
