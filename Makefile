@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 include flow/pim_lane.mk
 include flow/valongo_pim.mk
 
-.PHONY: ci model-test cases-check xcheck bench coverage mutants early signoff clean
+.PHONY: ci model-test cases-check xcheck reset-race bench coverage mutants early signoff clean
 
 # CI
 # The README's test command. Functional checks, the lane through global placement and the top's synthesis run
@@ -27,6 +27,9 @@ cases-check:
 
 xcheck:
 	scripts/xcheck.sh
+
+reset-race:
+	scripts/reset_race.sh
 
 # FUNCTION AT BOTH LEVELS
 bench:

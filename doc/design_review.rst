@@ -6,7 +6,9 @@ requirements and the plan. They worked concrete cases through it and kept
 only the faults they could show. Findings R1 to R12 come from that review,
 S1 and S2 from a second review of the fixed plan, and G1 to G9 from a third
 review of the reworked power grid and clock plan, given the requirements and
-the specification only. Every fix is part of
+the specification only. F1 and F2 were found on the RTL with a few tens of
+picoseconds of skew modelled between the bits of one register or the flops
+of one reset net, which a zero-delay simulation cannot show. Every fix is part of
 the plan, and those seen at the ports are in Valongo-PIM interface. The
 status column gives the state at the commit named in the README: passed
 means the named bench runs pass in ``signoff run --only bench`` at both
@@ -299,4 +301,30 @@ are named by their plusarg.
        lane's worst point lies on its middle row.
      - lane sign-off ir
      - fixed in the document
-
+   * - F1
+     - ``hresetn`` falls just after the ``hclk`` edge that raises a register
+       request. The slave's reset clears ``request_index`` and
+       ``request_write`` while the ``clk`` end can still act on the request
+       for up to two ``clk`` edges, so with 50 ps between the field bits a
+       COUNTER_CLEAR write was applied as a STATUS or CONTROL write.
+     - high
+     - The request fields are loaded only at the address phase of a core
+       register transfer and have no reset, so they hold what the request
+       was raised with until the next transfer.
+     - ``make reset-race``, fabric case (445 phases of ``clk`` against
+       ``hclk``, each field bit 50 ps late and 50 ps early)
+     - passed
+   * - F2
+     - ``rst_n`` falls 5 to 19 ps before a ``clk`` edge while a DRAIN is at
+       the last broadcast station. With 20 ps of skew on the reset between
+       its two op-code flops the code becomes LOAD, and every lane writes
+       the station's last beat into a staging word that the reset keeps.
+     - high
+     - A lane writes its staging only for the LOAD code together with a
+       valid gradient beat (``bcast_valid`` with ``bcast_kind`` low), which
+       the sequencer sends with every LOAD and never with a DRAIN. A DRAIN
+       turned into a MAC operation is dropped by the lane reset before its
+       write-back.
+     - ``make reset-race``, core case (either op-code bit late, ``rst_n``
+       5 to 100 ps before the edge, staging and accumulators compared)
+     - passed

@@ -91,8 +91,6 @@ module pim_ahb_slave (
       hresp <= 1'b0;
       hrdata <= '0;
       request <= 1'b0;
-      request_index <= '0;
-      request_write <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -105,8 +103,6 @@ module pim_ahb_slave (
               state <= ERROR;
             end else if (core_register) begin
               hreadyout <= 1'b0;
-              request_index <= haddr[4:2];
-              request_write <= hwrite;
               state <= REQUEST;
             end else if (!hwrite) begin
               hrdata <= ID_VALUE;
@@ -144,6 +140,17 @@ module pim_ahb_slave (
           end
         end
       endcase
+    end
+  end
+
+  // REQUEST FIELDS
+  // Loaded at the address phase of a core register transfer and not reset: hresetn drops the request
+  // asynchronously, and the clk end may still act on it at up to two clk edges after that, so the
+  // fields must keep the values that the request was raised with until the next transfer.
+  always_ff @(posedge hclk) begin
+    if (state == IDLE && transfer && legal && core_register && core_reset_n_h) begin
+      request_index <= haddr[4:2];
+      request_write <= hwrite;
     end
   end
 

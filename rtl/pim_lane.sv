@@ -59,6 +59,11 @@ module pim_lane
   end
 
   // E0 MACRO PIN REGISTERS
+  // A staging write needs the LOAD code together with a valid gradient beat (bcast_valid with
+  // bcast_kind low), which the sequencer always sends with it. The first clk edge after rst_n
+  // falls asynchronously can reset either op_code bit of the station alone and turn a DRAIN into
+  // a LOAD, but a DRAIN never carries a beat, so no staging word is written then.
+  logic                     load_e0;
   logic                     staging_enable;
   logic                     staging_write;
   logic [STAGING_ADDR_BITS-1:0] staging_address;
@@ -72,11 +77,13 @@ module pim_lane
       staging_write <= 1'b0;
       acc_read_enable <= 1'b0;
     end else begin
-      staging_enable <= op_code == OP_MAC || op_code == OP_LOAD;
-      staging_write <= op_code == OP_LOAD;
+      staging_enable <= op_code == OP_MAC || load_e0;
+      staging_write <= load_e0;
       acc_read_enable <= op_code == OP_MAC || (op_code == OP_DRAIN && op_half == lane_number[2]);
     end
   end
+
+  assign load_e0 = op_code == OP_LOAD && bcast_valid && !bcast_kind;
 
   always_ff @(posedge clk) begin
     staging_address <= {op_sample, op_row[3:2]};

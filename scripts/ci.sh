@@ -25,6 +25,7 @@ function_stream() {
   step model make model-test &&
   step cases make cases-check &&
   step xcheck make xcheck &&
+  step reset_race make reset-race &&
   step bench_valongo_pim signoff run signoff/valongo_pim.toml -j 4 --only lock,design,bench --out build/signoff/ci_bench_valongo_pim &&
   step bench_pim_lane signoff run signoff/pim_lane.toml -j 4 --only lock,design,bench --out build/signoff/ci_bench_pim_lane &&
   step coverage_valongo_pim signoff run signoff/valongo_pim.toml -j 4 --only coverage --out build/signoff/ci_coverage_valongo_pim &&
