@@ -98,14 +98,14 @@ valongo_pim-eco-hold: $(VALONGO_PIM_BUILD)/5_3_eco_hold.odb
 $(eval $(call valongo_pim_stage,5_3_eco_hold,eco_hold,$(VALONGO_PIM_BUILD)/5_3_eco.odb $(VALONGO_PIM_TREE_FILES)))
 # Nets named in the second round's last router markers are routed again on their own (runs/valongo_pim/eco.rst).
 $(eval $(call valongo_pim_stage,5_3_route_clean,route_clean,$(VALONGO_PIM_BUILD)/5_3_eco_hold.odb))
-# On the clean route's own extraction, drivers of nets over the slew limit become LVT twins and cells
-# on hold paths still under 3 ps RVT twins, which change no wire (runs/valongo_pim/eco.rst). Fill
-# follows it.
-$(eval $(call valongo_pim_stage,5_3_vt_trim,vt_trim,$(VALONGO_PIM_BUILD)/5_3_route_clean.odb $(VALONGO_PIM_TREE_FILES)))
+# On the clean route's own extraction, drivers of nets over the slew limit become LVT twins, cells on
+# setup paths under 3 ps LVT twins and cells on hold paths still under 3 ps RVT twins, which change no
+# wire (runs/valongo_pim/eco.rst).
+$(eval $(call valongo_pim_stage,5_3_vt_trim,vt_trim,$(VALONGO_PIM_BUILD)/5_3_route_clean.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_TREE_FILES)))
 # Nets still over the slew limit after the trim get a repeater halfway along their own route; the nets
 # of the repeaters and of the cells beside them get new guides, and the whole die is routed again
 # along its guides (runs/valongo_pim/eco.rst).
-$(eval $(call valongo_pim_stage,5_3_slew_split,slew_split,$(VALONGO_PIM_BUILD)/5_3_vt_trim.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_TREE_FILES)))
+$(eval $(call valongo_pim_stage,5_3_slew_split,slew_split,$(VALONGO_PIM_BUILD)/5_3_vt_trim.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_TREE_FILES)))
 # The last slew misses: LVT twins, larger scan flops and repeaters; cells on paths into the lanes'
 # inputs under 60 ps at SS become LVT; the nets of the split's last router markers are routed again
 # with guides off the keep-out's edge; then a hold trim (runs/valongo_pim/eco.rst).
@@ -114,7 +114,8 @@ $(eval $(call valongo_pim_stage,5_3_slew_fix,slew_fix,$(VALONGO_PIM_BUILD)/5_3_s
 # still closed (runs/valongo_pim/eco.rst).
 $(eval $(call valongo_pim_stage,5_3_slew_fix2,slew_round,$(VALONGO_PIM_BUILD)/5_3_slew_fix.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_TREE_FILES)))
 # Lane clock branches: LVT, a detour of two BUFx16f for each lane early at either corner, then padding
-# stages on the route's own extraction (runs/valongo_pim/clock.rst, Detour trial).
+# stages on the route's own extraction (runs/valongo_pim/clock.rst, Detour trial), and the trim's setup
+# and hold swaps on the last route.
 $(eval $(call valongo_pim_stage,5_3_lane_clock,lane_clock,$(VALONGO_PIM_BUILD)/5_3_slew_fix2.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_TREE_FILES)))
 $(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_lane_clock.odb))
 

@@ -281,6 +281,15 @@ read_spef -corner fast $build/5_3_lane_clock_after.spef
 read_constraints_after_tree none
 set after [all_offsets]
 show "after the padding step" $after
+
+# SETUP AND HOLD TRIM ON THE FINAL ROUTE
+# Every earlier stage routes again after its last swaps, and on the 56b6927 release run the slew
+# split's route took setup from +6.0 ps after the threshold-voltage trim back to -10.9 ps (rst_n into
+# drain station 1), with -1.9 ps of hold left at FF after the slew fix. The lane clock stage's route is
+# the last, so the trim's setup and hold steps run again on its extraction.
+lassign [figures] setup_routed hold_routed
+puts "$label, setup trim: [join [setup_trim 3.0 10.0] {; }] ([elapsed] s)"
+puts "$label, hold trim: [join [hold_trim 3.0 30.0] {; }] ([elapsed] s)"
 lassign [figures] setup_after hold_after
 set slew_after [slew_over $label]
 write_db $build/5_3_lane_clock.odb
@@ -288,8 +297,8 @@ set worst 0.0
 dict for {lane pair} $after { set worst [expr {max($worst, abs([lindex $pair 0]), abs([lindex $pair 1]))}] }
 puts [format "$label after: setup %.1f ps, hold %.1f ps, %d pins over the slew limit, worst lane offset %.1f ps (%d s)" \
   $setup_after $hold_after [dict size $slew_after] $worst [elapsed]]
-report_stage 5_3_lane_clock [dict create setup_before $setup0 hold_before $hold0 worst_lane_offset $worst \
-  router_violations $violations slew_pins_after [dict size $slew_after]]
+report_stage 5_3_lane_clock [dict create setup_before $setup0 hold_before $hold0 setup_routed $setup_routed \
+  hold_routed $hold_routed worst_lane_offset $worst router_violations $violations slew_pins_after [dict size $slew_after]]
 if {$worst > 20.0 || $violations > 0 || [dict size $slew_after] || $setup_after < 0 || $hold_after < 0} {
   puts [format "OPEN $label: worst lane offset %.1f ps, %d router violations, %d slew pins, setup %.1f ps, hold %.1f ps" \
     $worst $violations [dict size $slew_after] $setup_after $hold_after]

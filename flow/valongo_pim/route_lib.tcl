@@ -1,7 +1,6 @@
 # PROCEDURES OF THE STAGES THAT EDIT THE ROUTED DATABASE
-# Sourced after session.tcl and stage_report.tcl by the slew split stage (slew_split.tcl). The ECO, hold
-# round, route clean-up and trim stages still hold their own copies of these procedures; they move here
-# with the next change to those stages, since a changed stage file runs that stage again.
+# Sourced after session.tcl and stage_report.tcl. The ECO, hold round and route clean-up stages still
+# hold their own copies of some of these procedures.
 
 set ::route_lib_dir [file dirname [file normalize [info script]]]
 

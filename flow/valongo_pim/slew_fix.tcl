@@ -148,8 +148,12 @@ puts "$label, sizes: [expr {[llength $size_lines] ? [join $size_lines {; }] : "n
 set slew_left [slew_over $label]
 set over [dict create]
 foreach name [dict keys $slew_left] {
-  set pin [sta_pin $name]
-  dict lappend over [get_full_name [get_nets -of_objects $pin]] [plain $name]
+  set net [sta_net $name]
+  if {$net eq ""} {
+    puts "FAIL $label: slew report pin $name not found"
+    exit 1
+  }
+  dict lappend over [get_full_name $net] [plain $name]
 }
 # The gcell size: guides are whole gcells, and the narrow side of the thinnest is one.
 set step 0

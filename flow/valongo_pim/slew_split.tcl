@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] route_lib.tcl]
+source [file join [file dirname [info script]] trim_lib.tcl]
 
 # SLEW SPLIT: A REPEATER HALFWAY ALONG THE ROUTE OF EACH NET STILL OVER ITS SLEW LIMIT
 # After the threshold-voltage trim, the nets over the slew limit at SS are long wires that no driver
@@ -55,54 +56,14 @@ puts [format "$label before: setup %.1f ps at SS, hold %.1f ps (worst of SS and 
   $setup_before $hold_before [llength $slew_before] [elapsed]]
 
 # NETS TO SPLIT
-# Names are compared without the escapes that the database's names carry.
-proc plain {name} { return [string map {\\ {}} $name] }
-proc db_net {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { set net [$block findNet [plain $name]] }
-  # A bus bit of the top's own wiring (column_data[1148], into a lane) is stored with escaped brackets.
-  if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} [plain $name]]] }
-  return $net
-}
 set over [dict create]
 foreach name $slew_before {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  # A lane's bus pin (u_lane5/bcast_data[191]) is matched by its name as reported, with a bit index.
-  if {[llength $pin] != 1} { set pin [get_pins -quiet $name] }
-  if {[llength $pin] != 1} {
+  set net [sta_net $name]
+  if {$net eq ""} {
     puts "FAIL $label: slew report pin $name not found"
     exit 1
   }
-  dict lappend over [get_full_name [get_nets -of_objects $pin]] [plain $name]
-}
-
-# Gcells of a net's guides, projected on one plane, as a dict "i,j" -> 1.
-proc guide_cells {net step} {
-  set cells [dict create]
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set i [expr {[$box xMin] / $step}]} {$i <= ([$box xMax] - 1) / $step} {incr i} {
-      for {set j [expr {[$box yMin] / $step}]} {$j <= ([$box yMax] - 1) / $step} {incr j} {
-        dict set cells "$i,$j" 1
-      }
-    }
-  }
-  return $cells
-}
-# The gcell of a pin, or the nearest gcell of the guides within two gcells, or "".
-proc pin_cell {iterm cells step} {
-  set box [$iterm getBBox]
-  set i [expr {(([$box xMin] + [$box xMax]) / 2) / $step}]
-  set j [expr {(([$box yMin] + [$box yMax]) / 2) / $step}]
-  for {set r 0} {$r <= 2} {incr r} {
-    for {set di -$r} {$di <= $r} {incr di} {
-      for {set dj -$r} {$dj <= $r} {incr dj} {
-        if {[dict exists $cells "[expr {$i + $di}],[expr {$j + $dj}]"]} { return "[expr {$i + $di}],[expr {$j + $dj}]" }
-      }
-    }
-  }
-  return ""
+  dict lappend over [get_full_name $net] [plain $name]
 }
 
 # The gcell size: guides are whole gcells, and the narrow side of the thinnest is one.
@@ -120,20 +81,6 @@ dict for {name pins} $over {
 if {[dict size $over] && $step <= 0} {
   puts "FAIL $label: no guides on the nets over the slew limit"
   exit 1
-}
-
-# Rows by their lower edge, for the test whether a point lies in a row.
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc in_row {x y} {
-  foreach row $::rows {
-    lassign $row x0 y0 x1 y1
-    if {$y >= $y0 && $y < $y1 && $x >= $x0 && $x < $x1} { return 1 }
-  }
-  return 0
 }
 
 set min_length [expr {40 * $dbu}]

@@ -1,8 +1,5 @@
-# PROCEDURES OF THE LAST STAGE ON THE ROUTED DATABASE (slew_fix.tcl)
-# Sourced after session.tcl, stage_report.tcl and route_lib.tcl. The threshold-voltage trim
-# (vt_trim.tcl) and the slew split (slew_split.tcl) hold their own copies of the twin, room, path and
-# guide-path procedures; they move here with the next change to those stages, since a changed stage
-# file runs that stage again (two hours for the split).
+# PROCEDURES OF THE TRIM AND SLEW STAGES ON THE ROUTED DATABASE
+# Sourced after session.tcl, stage_report.tcl and route_lib.tcl.
 
 # Names are compared without the escapes that the database's names carry.
 proc plain {name} { return [string map {\\ {}} $name] }
@@ -26,6 +23,18 @@ proc sta_pin {name} {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {[llength $pin] != 1} { set pin [get_pins -quiet $name] }
   return $pin
+}
+# The net of a pin or a top port as the timer reports it, or "". The timer gives no net of a port, so
+# a port's net is found through the database.
+proc sta_net {name} {
+  set pin [sta_pin $name]
+  if {[llength $pin] == 1} { return [get_nets -of_objects $pin] }
+  set bterm [[ord::get_db_block] findBTerm [plain $name]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return "" }
+  set net [get_nets -quiet [[$bterm getNet] getName]]
+  if {[llength $net] != 1} { set net [get_nets -quiet [string map {[ \\[ ] \\]} [[$bterm getNet] getName]]] }
+  if {[llength $net] != 1} { return "" }
+  return $net
 }
 
 # Cells that keep their threshold voltage: the clock tree's and the synchronizers.
@@ -92,12 +101,12 @@ proc slew_over {label} {
 proc drivers_of {pin_names label} {
   set drivers [dict create]
   foreach name $pin_names {
-    set pin [sta_pin $name]
-    if {[llength $pin] != 1} {
+    set net [sta_net $name]
+    if {$net eq ""} {
       puts "FAIL $label: slew report pin $name not found"
       exit 1
     }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
       set cell [get_cells -of_objects $driver]
       dict set drivers [get_full_name $cell] $cell
     }
@@ -118,6 +127,67 @@ proc path_cells {path} {
     dict set cells $name $cell
   }
   return [dict values $cells]
+}
+
+# THRESHOLD-VOLTAGE TRIM
+# Swaps change no wire, so they need no route and keep the extraction valid. Each returns a line a round.
+# Setup: cells on paths under the margin at SS become LVT twins where their hold room in both modes is
+# at least min_room.
+proc setup_trim {margin min_room} {
+  set lines {}
+  for {set round 0} {$round < 4} {incr round} {
+    set candidates [dict create]
+    set endpoints 0
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+      incr endpoints
+      foreach cell [path_cells $path] {
+        if {[lvt_twin $cell] ne ""} { dict set candidates [get_full_name $cell] $cell }
+      }
+    }
+    set room [hold_rooms $candidates]
+    set done 0
+    dict for {name cell} $candidates {
+      if {[dict get $room $name] < $min_room} continue
+      replace_cell $cell [lvt_twin $cell]
+      incr done
+    }
+    lassign [figures] setup hold
+    lappend lines [format "round %d: %d paths under %.0f ps, %d cells made LVT, setup %.1f ps, hold %.1f ps" \
+      $round $endpoints $margin $done $setup $hold]
+    if {$done == 0 || $setup >= $margin} break
+  }
+  return $lines
+}
+
+# Hold: cells on paths under the margin at SS or FF in either mode become RVT twins where their own
+# worst setup slack is at least min_room.
+proc hold_trim {margin min_room} {
+  set lines {}
+  for {set round 0} {$round < 4} {incr round} {
+    set candidates [dict create]
+    set endpoints 0
+    foreach mode {0 1} {
+      scan_enable $mode
+      foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+        incr endpoints
+        foreach cell [path_cells $path] {
+          if {[rvt_twin $cell] ne ""} { dict set candidates [get_full_name $cell] $cell }
+        }
+      }
+    }
+    scan_enable 0
+    set done 0
+    dict for {name cell} $candidates {
+      if {[pin_room $cell max 0] < $min_room} continue
+      replace_cell $cell [rvt_twin $cell]
+      incr done
+    }
+    lassign [figures] setup hold
+    lappend lines [format "round %d: %d paths under %.0f ps, %d cells made RVT, setup %.1f ps, hold %.1f ps" \
+      $round $endpoints $margin $done $setup $hold]
+    if {$done == 0 || $hold >= $margin} break
+  }
+  return $lines
 }
 
 # GUIDE PATHS
