@@ -192,3 +192,48 @@ a pin over the slew limit is not in the database``) and the run ended with
 MAKE SIGNOFF FAIL. ``make signoff`` ran again in the same clone at 23:18:
 the split's stamp hashes its script, so it runs again with b86f808's, and
 every stage before it, whose files b86f808 leaves unchanged, stands.
+
+In the resumed run the split and the two slew fix rounds ended as below,
+each on its own route and extraction (SS setup, hold as the worst of SS and
+FF in both modes):
+
+================  =========  ========  =======  ==========================
+stage             setup      hold      markers  pins over the slew limit
+================  =========  ========  =======  ==========================
+slew split        -10.5 ps   -18.7 ps  0        45 (41 repeaters)
+slew fix          -10.9 ps   -1.9 ps   0        5, none at a lane input
+slew fix, round 2 -10.9 ps   -1.9 ps   0        6, none at a lane input
+================  =========  ========  =======  ==========================
+
+The slew fix put 155 delay cells before drain station 0's register inputs
+and left two (``u_regs.u_status.mac_ops[8]`` and ``[14]``) under 5 ps,
+whose setup room was under 150 ps. Setup fell from the trim's +6.0 ps
+because the split's route moved wires on the ``rst_n`` paths into drain
+station 1's ``out_valid``, and no stage after the split had a setup step.
+The run was stopped at 01:22 just after the lane clock stage had started.
+Its stage databases were lost with the machine before the next working
+session, and the RTL has changed since (findings F1 and F2 of the design
+review), so the run was not resumed.
+
+Changes for the next run: the lane clock stage, whose route is the last,
+runs the trim's setup step (cells on paths under 3 ps become LVT twins
+where their hold room is at least 10 ps) and hold step (LVT cells on paths
+under 3 ps become RVT twins where their setup room is at least 30 ps) on
+its own extraction, which changes no wire. The threshold-voltage trim and
+the slew split take these and their name, twin, room and guide procedures
+from ``flow/valongo_pim/trim_lib.tcl`` in place of their own copies.
+
+Release run of the mended RTL
+-----------------------------
+
+``make signoff`` (SIGNOFF_CORES=12) started at 07:46 on 2026-12-27 from a
+clean clone with an empty build folder, on a new machine. The clone was
+made from a commit with the RTL and flow of 56cd6ab (the reset mends,
+committed there with their test) and brought to 56cd6ab while the lane was
+built; every file that the lane's stages read is the same in both.
+
+* Lane: built in 1,511 s, sign-off run SIGNOFF PASS (28 checks; not
+  applicable: frozen, antenna, rebuilt, levels, faults, record) in 272 s:
+  setup +15.3 ps at SS, hold +3.7 ps at FF, IR drop 0.326%, 18,272 cells
+  after synthesis (``runs/pim_lane/signoff_56cd6ab.txt``), against
+  +17.8 ps, +7.1 ps and 18,203 cells for the 3cdf179 lane.
