@@ -197,13 +197,13 @@ In the resumed run the split and the two slew fix rounds ended as below,
 each on its own route and extraction (SS setup, hold as the worst of SS and
 FF in both modes):
 
-================  =========  ========  =======  ==========================
-stage             setup      hold      markers  pins over the slew limit
-================  =========  ========  =======  ==========================
-slew split        -10.5 ps   -18.7 ps  0        45 (41 repeaters)
-slew fix          -10.9 ps   -1.9 ps   0        5, none at a lane input
-slew fix, round 2 -10.9 ps   -1.9 ps   0        6, none at a lane input
-================  =========  ========  =======  ==========================
+==================  =========  ========  =======  ==========================
+stage               setup      hold      markers  pins over the slew limit
+==================  =========  ========  =======  ==========================
+slew split          -10.5 ps   -18.7 ps  0        45 (41 repeaters)
+slew fix            -10.9 ps   -1.9 ps   0        5, none at a lane input
+slew fix, round 2   -10.9 ps   -1.9 ps   0        6, none at a lane input
+==================  =========  ========  =======  ==========================
 
 The slew fix put 155 delay cells before drain station 0's register inputs
 and left two (``u_regs.u_status.mac_ops[8]`` and ``[14]``) under 5 ps,
