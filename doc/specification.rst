@@ -261,7 +261,20 @@ are the register slave's request and acknowledge handshakes and the reset
 synchronizers, and each passes through a two-flop synchronizer in the
 receiving domain. The data of a crossing is held stable by its handshake
 while the request is synchronized, so it needs only a bound on its delay,
-not a timing check against the other clock.
+not a timing check against the other clock. The register request's fields
+have no reset, because the ``clk`` end can still act on a request for two
+``clk`` edges after ``hresetn`` has dropped it.
+
+A register access passes each way through one synchronizer. From the
+``hclk`` edge that raises the request, the ``clk`` end sees it within two
+``clk`` periods and acknowledges at the next edge, and the slave sees the
+acknowledge within two ``hclk`` periods plus the phase, so a single access
+has at most 4 + 3 Tclk/Thclk wait states (5 at the nominal clocks). An
+access right after another first waits for the previous acknowledge to
+fall, which takes the same path once more, so it has at most
+5 + 6 Tclk/Thclk (8 at the nominal clocks). After either reset the first
+request waits at most for the reset's echo from the other domain, which is
+shorter than the falling acknowledge.
 
 .. list-table::
    :header-rows: 1
