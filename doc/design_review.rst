@@ -6,7 +6,7 @@ requirements and the plan. They worked concrete cases through it and kept
 only the faults they could show. Findings R1 to R12 come from that review,
 S1 and S2 from a second review of the fixed plan, and G1 to G9 from a third
 review of the reworked power grid and clock plan, given the requirements and
-the specification only. F1 and F2 were found on the RTL with a few tens of
+the specification only. F1 to F3 were found on the RTL with a few tens of
 picoseconds of skew modelled between the bits of one register or the flops
 of one reset net, which a zero-delay simulation cannot show. Every fix is part of
 the plan, and those seen at the ports are in Valongo-PIM interface. The
@@ -327,4 +327,18 @@ are named by their plusarg.
        write-back.
      - ``make reset-race``, core case (either op-code bit late, ``rst_n``
        5 to 100 ps before the edge, staging and accumulators compared)
+     - passed
+   * - F3
+     - ``rst_n`` falls a few picoseconds before the ``clk`` edge at which a
+       register read's acknowledge rises. The acknowledge register sees it
+       still high and the snapshot's clock gate already low, and where the
+       ``rst_n`` wire to the ``hclk`` synchronizer is longer than a ``clk``
+       period the read ends with OKAY and the previous read's value.
+     - medium
+     - The snapshot's clock gate no longer takes ``rst_n``, so every edge
+       at which an acknowledge can rise also loads the snapshot, with the
+       registers' values from before the reset.
+     - ``make reset-race``, read case (20 ps between the two ends' reset,
+       ``rst_n`` and acknowledge wires within the crossing's bounds, every
+       ``hclk`` phase)
      - passed

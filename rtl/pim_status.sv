@@ -37,6 +37,7 @@ module pim_status (
   logic request_c;
   logic core_echo_n_c;
   logic echo_pending;                      // core reset not yet seen back from hclk
+  logic held;
   logic blocked;
   logic action;
   logic apply_write;
@@ -80,7 +81,8 @@ module pim_status (
     end
   end
 
-  assign blocked = !rst_n || echo_pending || !core_echo_n_c || !fabric_reset_n_c;
+  assign held = echo_pending || !core_echo_n_c || !fabric_reset_n_c;
+  assign blocked = !rst_n || held;
   assign action = request_c && !acknowledge && !blocked;
 
   always_ff @(posedge clk) begin
@@ -148,9 +150,12 @@ module pim_status (
     endcase
   end
 
+  // The snapshot loads for a read whenever its acknowledge may rise, rst_n aside. An asynchronous
+  // rst_n can reach the acknowledge register and this gate at different edges, and an acknowledge
+  // without its snapshot would end the read with OKAY and the previous read's value.
   pim_clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(action && !request_write),
+    .enable(request_c && !acknowledge && !held && !request_write),
     .test_enable(scan_en),
     .gated_clk(snapshot_clk)
   );

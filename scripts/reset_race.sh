@@ -33,15 +33,15 @@ sources="$rtl/pim_pkg.sv $(ls "$rtl"/*.sv | grep -v '/pim_pkg\.sv$') $macro_mode
 echo "+timescale+1ns/100fs" >"$work/timescale.f"
 
 # COMPILE
-for bench in fabric core; do
+for bench in fabric core read; do
   iverilog -g2012 -f "$work/timescale.f" -s "reset_race_${bench}_tb" -o "$work/$bench.vvp" $sources >"$work/${bench}_compile.log" 2>&1 \
     || { cat "$work/${bench}_compile.log"; fail "iverilog could not compile the $bench reset bench"; }
 done
 
-# RUN BOTH CASES
-# Both cases run before the verdict, so one failure does not hide the other.
+# RUN EVERY CASE
+# Every case runs before the verdict, so one failure does not hide another.
 reasons=""
-for bench in fabric core; do
+for bench in fabric core read; do
   log=$work/${bench}_run.log
   timeout 120 vvp -n "$work/$bench.vvp" >"$log" 2>&1
   status=$?

@@ -645,3 +645,365 @@ module reset_race_core_tb;
   end
 
 endmodule
+
+module reset_race_read_tb;
+
+  localparam real CLK_PERIOD = 1.111;
+  localparam real HCLK_PERIOD = 2.222;
+  localparam real HOLD = 0.1;
+  localparam int RESET_SKEW_PS = 20;              // late copy's rst_n after the early copy's
+  localparam int PHASE_STEP_PS = 50;
+  localparam int PHASES = 45;
+  localparam int OFFSET_STEP_PS = 3;
+  localparam int OFFSETS = 14;                    // 1 to 40 ps
+  localparam int ACKNOWLEDGE_WIRES = 2;
+  localparam int RESET_WIRES = 6;
+  localparam int CORE_RESET_CLK = 12;
+  localparam int FABRIC_RESET_HCLK = 6;
+  localparam int SETTLE_HCLK = 12;
+  localparam int MAC_PULSES = 3;
+  localparam int TILE_PULSES = 7;
+  localparam logic [11:0] MAC_OPS_ADDRESS = 12'h010;
+  localparam logic [11:0] TILES_ADDRESS = 12'h018;
+  localparam int TRIALS = 2 * ACKNOWLEDGE_WIRES * RESET_WIRES * PHASES * OFFSETS;
+
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int WRONG = 2;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  logic        hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0]  htrans = 2'b00;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'b010;
+  logic [31:0] hwdata = '0;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+
+  logic mac_issued = 1'b0;
+  logic tile_done = 1'b0;
+
+  logic        request;
+  logic [2:0]  request_index;
+  logic        request_write;
+  logic [2:0]  request_data;
+  logic        acknowledge;
+  logic [31:0] snapshot;
+  logic        core_reset_n_h;
+  logic        fabric_reset_n_c;
+
+  // RESET SKEW
+  // The clk end is built twice and the copies differ only in when rst_n reaches them. The slave
+  // takes the acknowledge from one copy and the snapshot from the other, as if the reset net
+  // reached the acknowledge register and the snapshot clock gate RESET_SKEW_PS apart.
+  logic acknowledge_late = 1'b0;
+  logic rst_n_late = 1'b0;
+  logic acknowledge_rst_n;
+  logic snapshot_rst_n;
+
+  always @(rst_n) begin
+    rst_n_late <= #(RESET_SKEW_PS / 1000.0) rst_n;
+  end
+
+  assign acknowledge_rst_n = acknowledge_late ? rst_n_late : rst_n;
+  assign snapshot_rst_n = acknowledge_late ? rst_n : rst_n_late;
+
+  // WIRES TO THE SLAVE
+  // At the nominal clocks the request leaves on an hclk edge, so the acknowledge rises at least one
+  // clk period before the next hclk edge. A reset at that clk edge drops the acknowledge one period
+  // later, so hclk can catch it only through a longer acknowledge wire, and only before the reset
+  // through a longer rst_n wire still. Both wires are swept within the crossing bounds of the
+  // constraints, 1,111 ps for the acknowledge and 2,222 ps for rst_n.
+  real  acknowledge_wire = 0.0;
+  real  reset_wire = 0.0;
+  logic acknowledge_slave = 1'b0;
+  logic slave_rst_n = 1'b0;
+
+  always @(acknowledge) begin
+    acknowledge_slave <= #(acknowledge_wire) acknowledge;
+  end
+
+  always @(rst_n) begin
+    slave_rst_n <= #(reset_wire) rst_n;
+  end
+
+  // UNITS
+  pim_ahb_slave u_ahb_slave (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hready(hreadyout),
+    .hwdata(hwdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .rst_n(slave_rst_n),
+    .core_reset_n_h(core_reset_n_h),
+    .fabric_reset_n_c(fabric_reset_n_c),
+    .request(request),
+    .request_index(request_index),
+    .request_write(request_write),
+    .request_data(request_data),
+    .acknowledge(acknowledge_slave),
+    .snapshot(snapshot)
+  );
+
+  pim_status u_status_acknowledge (
+    .clk(clk),
+    .rst_n(acknowledge_rst_n),
+    .scan_en(1'b0),
+    .mac_issued(mac_issued),
+    .stall_cycle(1'b0),
+    .tile_done(tile_done),
+    .illegal_cmd(1'b0),
+    .unexpected_beat(1'b0),
+    .run_active(1'b0),
+    .run_expects(1'b0),
+    .drain_active(1'b0),
+    .load_owed(1'b0),
+    .credits_free(3'd4),
+    .hresetn(hresetn),
+    .fabric_reset_n_c(fabric_reset_n_c),
+    .core_reset_n_h(core_reset_n_h),
+    .request(request),
+    .request_index(request_index),
+    .request_write(request_write),
+    .request_data(request_data),
+    .acknowledge(acknowledge),
+    .snapshot()
+  );
+
+  pim_status u_status_snapshot (
+    .clk(clk),
+    .rst_n(snapshot_rst_n),
+    .scan_en(1'b0),
+    .mac_issued(mac_issued),
+    .stall_cycle(1'b0),
+    .tile_done(tile_done),
+    .illegal_cmd(1'b0),
+    .unexpected_beat(1'b0),
+    .run_active(1'b0),
+    .run_expects(1'b0),
+    .drain_active(1'b0),
+    .load_owed(1'b0),
+    .credits_free(3'd4),
+    .hresetn(hresetn),
+    .fabric_reset_n_c(),
+    .core_reset_n_h(core_reset_n_h),
+    .request(request),
+    .request_index(request_index),
+    .request_write(request_write),
+    .request_data(request_data),
+    .acknowledge(),
+    .snapshot(snapshot)
+  );
+
+  // CLOCKS
+  // Both clocks stop between trials and restart with clk rising phase after hclk.
+  event clocks_start;
+  logic clocks_on = 1'b0;
+  real phase = 0.0;
+
+  always begin
+    @(clocks_start);
+    while (clocks_on) begin
+      #(HCLK_PERIOD / 2) hclk = 1'b1;
+      #(HCLK_PERIOD / 2) hclk = 1'b0;
+    end
+  end
+
+  always begin
+    @(clocks_start);
+    #(phase + HCLK_PERIOD / 2 - CLK_PERIOD / 2);
+    while (clocks_on) begin
+      #(CLK_PERIOD / 2) clk = 1'b1;
+      #(CLK_PERIOD / 2) clk = 1'b0;
+    end
+  end
+
+  // AHB READ
+  // Outputs change only at rising hclk edges, so the response is sampled at the falling edge
+  // before the edge that completes the transfer.
+  task automatic read_register(input logic [11:0] address, output logic error, output logic [31:0] data);
+    @(posedge hclk);
+    #(HOLD);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+
+    @(posedge hclk);
+    #(HOLD);
+    hsel = 1'b0;
+    htrans = 2'b00;
+
+    @(negedge hclk);
+    while (!hreadyout)
+      @(negedge hclk);
+    error = hresp;
+    data = hrdata;
+    @(posedge hclk);
+  endtask
+
+  // ONE TRIAL
+  task automatic run_trial(input string name, input int phase_ps, input int offset_ps, output int outcome);
+    logic tiles_error;
+    logic [31:0] tiles_value;
+    logic error;
+    logic [31:0] value;
+    logic acknowledge_edge;
+    logic acknowledge_expected;
+    string trial;
+    string tiles_response;
+    string response;
+
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    phase = phase_ps / 1000.0;
+    clocks_on = 1'b1;
+    -> clocks_start;
+
+    // RESETS
+    fork
+      begin
+        repeat (CORE_RESET_CLK) @(posedge clk);
+        #(HOLD) rst_n = 1'b1;
+      end
+      begin
+        repeat (FABRIC_RESET_HCLK) @(posedge hclk);
+        #(HOLD) hresetn = 1'b1;
+      end
+    join
+    repeat (SETTLE_HCLK) @(posedge hclk);
+
+    // COUNTERS
+    for (int cycle = 0; cycle < TILE_PULSES; cycle++) begin
+      @(posedge clk);
+      #(HOLD);
+      mac_issued = cycle < MAC_PULSES;
+      tile_done = 1'b1;
+    end
+    @(posedge clk);
+    #(HOLD);
+    mac_issued = 1'b0;
+    tile_done = 1'b0;
+
+    // TILES READ
+    read_register(TILES_ADDRESS, tiles_error, tiles_value);
+
+    // MAC_OPS READ AND CORE RESET
+    // Without a reset the acknowledge rises at the clk edge after request_c rises. rst_n falls
+    // offset_ps before that edge and stays low for CORE_RESET_CLK clk edges.
+    fork
+      read_register(MAC_OPS_ADDRESS, error, value);
+      begin
+        @(posedge u_status_acknowledge.request_c);
+        #(CLK_PERIOD - offset_ps / 1000.0);
+        rst_n = 1'b0;
+        @(posedge clk);
+        #(HOLD);
+        acknowledge_edge = acknowledge;
+        repeat (CORE_RESET_CLK - 1) @(posedge clk);
+        #(HOLD) rst_n = 1'b1;
+      end
+    join
+    repeat (SETTLE_HCLK) @(posedge hclk);
+
+    // CHECK
+    // The acknowledge must rise at the edge exactly when its copy still sees rst_n high there,
+    // or the edge was missed and the trial says nothing about the race.
+    acknowledge_expected = acknowledge_late && offset_ps < RESET_SKEW_PS;
+    trial = $sformatf("%s, acknowledge wire %0d ps, rst_n wire %0d ps, phase %0d ps, rst_n %0d ps before the edge",
+                      name, int'(acknowledge_wire * 1000.0), int'(reset_wire * 1000.0), phase_ps, offset_ps);
+    tiles_response = tiles_error === 1'b0 ? "OKAY" : "ERROR";
+    response = error === 1'b0 ? "OKAY" : "ERROR";
+    if (tiles_error !== 1'b0 || tiles_value !== TILE_PULSES) begin
+      outcome = WRONG;
+      $display("WRONG %s: TILES read before the reset ended with %s and %0d", trial, tiles_response, tiles_value);
+    end else if (acknowledge_edge !== acknowledge_expected) begin
+      outcome = WRONG;
+      $display("WRONG %s: acknowledge %b after the edge, expected %b", trial, acknowledge_edge, acknowledge_expected);
+    end else if (error === 1'b1) begin
+      outcome = ERROR;
+    end else if (error === 1'b0 && value === MAC_PULSES) begin
+      outcome = OKAY;
+    end else begin
+      outcome = WRONG;
+      $display("WRONG %s: MAC_OPS read ended with %s and %0d, MAC_OPS was %0d", trial, response, value, MAC_PULSES);
+    end
+
+    clocks_on = 1'b0;
+    #5;
+  endtask
+
+  // SWEEP
+  function automatic int acknowledge_wire_ps(input int index);
+    return index == 0 ? 0 : 500;
+  endfunction
+
+  function automatic int reset_wire_ps(input int index);
+    case (index)
+      0: return 0;
+      1: return 500;
+      2: return 900;
+      3: return 1300;
+      4: return 1700;
+      default: return 2100;
+    endcase
+  endfunction
+
+  int wrong_total = 0;
+
+  initial begin
+    for (int late = 0; late < 2; late++) begin
+      string name;
+
+      acknowledge_late = late;
+      name = late ? "acknowledge copy 20 ps late" : "snapshot copy 20 ps late";
+      for (int acknowledge_index = 0; acknowledge_index < ACKNOWLEDGE_WIRES; acknowledge_index++) begin
+        acknowledge_wire = acknowledge_wire_ps(acknowledge_index) / 1000.0;
+        for (int reset_index = 0; reset_index < RESET_WIRES; reset_index++) begin
+          int count [3];
+          int outcome;
+
+          reset_wire = reset_wire_ps(reset_index) / 1000.0;
+          foreach (count[i])
+            count[i] = 0;
+          for (int step = 0; step < PHASES; step++) begin
+            for (int offset = 0; offset < OFFSETS; offset++) begin
+              run_trial(name, step * PHASE_STEP_PS, 1 + offset * OFFSET_STEP_PS, outcome);
+              count[outcome]++;
+            end
+          end
+          wrong_total += count[WRONG];
+          $display("%s, acknowledge wire %0d ps, rst_n wire %0d ps: %0d trials, %0d okay, %0d error, %0d wrong",
+                   name, acknowledge_wire_ps(acknowledge_index), reset_wire_ps(reset_index), PHASES * OFFSETS,
+                   count[OKAY], count[ERROR], count[WRONG]);
+        end
+      end
+    end
+
+    if (wrong_total == 0)
+      $display("READ RESET RACE PASS: every MAC_OPS read ended with ERROR or its value before the reset in %0d trials", TRIALS);
+    else
+      $display("READ RESET RACE FAIL: %0d of %0d MAC_OPS reads went wrong", wrong_total, TRIALS);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("READ RESET RACE FAIL: time-out");
+    $finish;
+  end
+
+endmodule

@@ -212,7 +212,7 @@ because the split's route moved wires on the ``rst_n`` paths into drain
 station 1's ``out_valid``, and no stage after the split had a setup step.
 The run was stopped at 01:22 just after the lane clock stage had started.
 Its stage databases were lost with the machine before the next working
-session, and the RTL has changed since (findings F1 and F2 of the design
+session, and the RTL has changed since (findings F1 to F3 of the design
 review), so the run was not resumed.
 
 Changes for the next run: the lane clock stage, whose route is the last,
