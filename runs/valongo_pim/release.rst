@@ -237,3 +237,10 @@ built; every file that the lane's stages read is the same in both.
   setup +15.3 ps at SS, hold +3.7 ps at FF, IR drop 0.326%, 18,272 cells
   after synthesis (``runs/pim_lane/signoff_56cd6ab.txt``), against
   +17.8 ps, +7.1 ps and 18,203 cells for the 3cdf179 lane.
+* Top: the tree repair and the global route's first route (24 congestion
+  passes, no overflow) had run when the third reset mend (design review F3,
+  in ``pim_status``, the top's alone) was found. The run was stopped in
+  the global route's repair at 09:00 and started again in the same clone,
+  brought to 47bc56a: the lane's stamps hash only the lane's inputs, which
+  47bc56a leaves unchanged, so its build stood (1 s) and its sign-off ran
+  again, and the top started again from synthesis.
