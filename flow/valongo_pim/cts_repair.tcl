@@ -73,7 +73,9 @@ global_connect
 # LEGALIZE
 # No mirroring pass here: on the tree's database it gave a different result in each of five runs,
 # and every stage after it then differed from run to run. Without it the stage repeats exactly.
-detailed_placement
+# The design repair can put a buffer of a long wire over a lane, 33 um from the nearest row at
+# 47bc56a, beyond the legalizer's default reach of 27 um, so it gets the later stages' reach.
+detailed_placement -max_displacement {80 60}
 check_placement -verbose
 
 read_constraints_after_tree
