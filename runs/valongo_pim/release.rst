@@ -244,3 +244,17 @@ built; every file that the lane's stages read is the same in both.
   brought to 47bc56a: the lane's stamps hash only the lane's inputs, which
   47bc56a leaves unchanged, so its build stood (1 s) and its sign-off ran
   again, and the top started again from synthesis.
+* On 47bc56a the lane's sign-off passed again (28 checks), and the top's
+  tree repair stopped in its legalization::
+
+     [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+     [INFO DPL-0035]  wire5075
+     [ERROR DPL-0036] Detailed placement failed.
+
+  ``wire5075`` is a BUFx6f that the design repair put on a long wire over a
+  lane, at (305.2, 215.3) um, 33.4 um from the nearest row, and the
+  legalizer's default reach is 500 sites by 100 rows (27 um each way). The
+  stage now legalizes within 80 by 60 um, as every later stage does
+  (88a223f); a reach that already covers a cell does not change where the
+  legalizer puts it. The run was started again at 09:33 on 88a223f in the
+  same clone; every stage before the tree repair stands.
