@@ -255,6 +255,7 @@ built; every file that the lane's stages read is the same in both.
   lane, at (305.2, 215.3) um, 33.4 um from the nearest row, and the
   legalizer's default reach is 500 sites by 100 rows (27 um each way). The
   stage now legalizes within 80 by 60 um, as every later stage does
-  (88a223f); a reach that already covers a cell does not change where the
-  legalizer puts it. The run was started again at 09:33 on 88a223f in the
+  (88a223f). The legalizer searches outward from each cell, so the larger
+  reach is not expected to move a cell that the default reach placed; this
+  was not checked. The run was started again at 09:33 on 88a223f in the
   same clone; every stage before the tree repair stands.
