@@ -259,3 +259,18 @@ built; every file that the lane's stages read is the same in both.
   reach is not expected to move a cell that the default reach placed; this
   was not checked. The run was started again at 09:33 on 88a223f in the
   same clone; every stage before the tree repair stands.
+* Top on 88a223f: the tree repair passed (largest legalization move
+  76.2 um; setup -0.4 ps at SS, hold +9.9 ps at FF on placement
+  estimates). Global route: 23 congestion passes, no overflow; the repair
+  in the window buffered 593 nets for slew (702 buffers) and added 2,008
+  hold buffers; 23 detours (the longest, ``net11299``, 622 um for 136 um of
+  pins); setup -141.7 ps at SS and hold -123.7 ps at FF on the route's
+  estimate, against 10 detours, -70.5 ps and -109.9 ps in the 56b6927 run.
+* Detailed route: 46 minutes, no router marker after the fifth pass; on
+  its extraction setup +42.8 ps at SS, hold -42.8 ps at FF and -50.1 ps at
+  SS (56b6927 run: +33.1, -54.3 and -86.5 ps).
+* A smoke run of the slew split's planning (the stage cut before its
+  edits, on the global route database with its estimate in place of an
+  extraction) ran through the name, net and guide procedures that it now
+  takes from ``trim_lib.tcl``: 1,013 pins over the slew limit on the
+  estimate, 313 repeaters planned.
