@@ -70,6 +70,9 @@ top, Vt trim, make signoff 61be977    final       +7.5      0         +2.6 FF   
 top, split, make signoff 7d914eb      final       +7.7      0         +1.6 FF    8,320       59,454  valongo_pim/eco.rst
 top, slew fix, make signoff 1140d91   final       +7.7      0         +1.3 FF    8,322       59,460  valongo_pim/eco.rst
 top, lane clocks, signoff 3cdf179     final       +7.6      0         +1.2 FF    8,324       59,451  valongo_pim/clock.rst
+lane, reset mends, release run        signed off  +15.3     0         +3.7 FF    4,227       20,220  valongo_pim/release.rst
+top, release run 88a223f              grt         -141.7    -1,177    -123.7 FF  8,262       58,926  valongo_pim/release.rst
+top, release run 88a223f              drt         +42.8     0         -42.8 FF   8,262       58,926  valongo_pim/release.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros
