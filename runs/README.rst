@@ -73,6 +73,7 @@ top, lane clocks, signoff 3cdf179     final       +7.6      0         +1.2 FF   
 lane, reset mends, release run        signed off  +15.3     0         +3.7 FF    4,227       20,220  valongo_pim/release.rst
 top, release run 88a223f              grt         -141.7    -1,177    -123.7 FF  8,262       58,926  valongo_pim/release.rst
 top, release run 88a223f              drt         +42.8     0         -42.8 FF   8,262       58,926  valongo_pim/release.rst
+top, release run 88a223f              eco         -402.3    -14,075   -20.2 FF   8,789       64,110  valongo_pim/release.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros

@@ -274,3 +274,20 @@ built; every file that the lane's stages read is the same in both.
   extraction) ran through the name, net and guide procedures that it now
   takes from ``trim_lib.tcl``: 1,013 pins over the slew limit on the
   estimate, 313 repeaters planned.
+* ECO stage: 112 minutes (its whole-die route 90 of them, ending with 3
+  markers after 17 passes). On its own extraction before the edits setup
+  read -120.7 ps at SS and hold -138.9 ps; the swaps (70 lane clock, 4,321
+  hold, 46 setup) and the buffer repair (5,186 cells added, against 1,069
+  in the 56b6927 run) read +4.0 ps and +5.1 ps on estimated new nets, and
+  after the route of 17,387 nets setup -402.3 ps at SS (TNS -14.07 ns) and
+  hold -20.2 ps at FF. The worst path runs from the root station to the
+  column 0 station round the keep-out; one stage of it, from ``wire13447``
+  (BUFx8, 85 fF) to ``wire10827``, takes 651 ps, and ``wire10827/A`` has a
+  slew of 1,272 ps against 320. The next paths (-273 to -206 ps) end at
+  the merge FIFO's output register. The route gave that net a long wire
+  that the estimate did not have; why it did, and why the ECO stage read
+  hold 96 ps worse than the detailed route stage's own extraction
+  (-42.8 ps at FF, -50.1 ps at SS), was not found before this record was
+  written. The later stages (trim, slew split and slew fix) are not built
+  to mend a 400 ps miss, so this run is not expected to reach sign-off as
+  it stands; it goes on, for the stages' own checks on a routed database.
