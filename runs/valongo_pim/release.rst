@@ -284,8 +284,14 @@ built; every file that the lane's stages read is the same in both.
   column 0 station round the keep-out; one stage of it, from ``wire13447``
   (BUFx8, 85 fF) to ``wire10827``, takes 651 ps, and ``wire10827/A`` has a
   slew of 1,272 ps against 320. The next paths (-273 to -206 ps) end at
-  the merge FIFO's output register. The route gave that net a long wire
-  that the estimate did not have; why it did, and why the ECO stage read
+  the merge FIFO's output register. The path's repeaters stand far from a
+  straight line: ``wire3052`` at (161.2, 138.5) um, ``wire13447`` at
+  (204.9, 172.8), ``wire10827`` at (141.5, 283.0) on the north edge and
+  ``wire3051`` at (85.3, 192.5), so the net climbs about 170 um to the
+  north strip and comes back down about 150 um. A repair buffer that the
+  legalizer moved far from its wire, since the lanes and the keep-out
+  have no rows (as ``wire5075`` in the tree repair), would explain it; this
+  was read from the database, not tested. Why the ECO stage read
   hold 96 ps worse than the detailed route stage's own extraction
   (-42.8 ps at FF, -50.1 ps at SS), was not found before this record was
   written. The later stages (trim, slew split and slew fix) are not built
