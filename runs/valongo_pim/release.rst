@@ -275,7 +275,7 @@ built; every file that the lane's stages read is the same in both.
   takes from ``trim_lib.tcl``: 1,013 pins over the slew limit on the
   estimate, 313 repeaters planned.
 * ECO stage: 112 minutes (its whole-die route 90 of them, ending with 3
-  markers after 17 passes). On its own extraction before the edits setup
+  markers). On its own extraction before the edits setup
   read -120.7 ps at SS and hold -138.9 ps; the swaps (70 lane clock, 4,321
   hold, 46 setup) and the buffer repair (5,186 cells added, against 1,069
   in the 56b6927 run) read +4.0 ps and +5.1 ps on estimated new nets, and
