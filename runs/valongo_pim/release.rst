@@ -288,10 +288,16 @@ built; every file that the lane's stages read is the same in both.
   straight line: ``wire3052`` at (161.2, 138.5) um, ``wire13447`` at
   (204.9, 172.8), ``wire10827`` at (141.5, 283.0) on the north edge and
   ``wire3051`` at (85.3, 192.5), so the net climbs about 170 um to the
-  north strip and comes back down about 150 um. A repair buffer that the
-  legalizer moved far from its wire, since the lanes and the keep-out
-  have no rows (as ``wire5075`` in the tree repair), would explain it; this
-  was read from the database, not tested. Why the ECO stage read
+  north strip and comes back down about 150 um. The stage's hold repair
+  inserted 4,165 buffers (its first endpoint
+  ``u_root_station.out_data[442]`` at -65.4 ps), and the legalization
+  after the repair moved its 5,467 cells by 14,576 um in all, one by
+  77.4 um, and added 13.7 mm to the wire length estimate (893,967 to
+  907,677 um), against a largest move of 4.7 um at the stage's first
+  legalization. Cells pushed far from their wires in the crowded middle
+  band, or a repair buffer over a lane or the keep-out, which have no rows
+  (as ``wire5075`` in the tree repair), would explain the path; this was
+  read from the log and the database, not tested. Why the ECO stage read
   hold 96 ps worse than the detailed route stage's own extraction
   (-42.8 ps at FF, -50.1 ps at SS), was not found before this record was
   written. The later stages (trim, slew split and slew fix) are not built
