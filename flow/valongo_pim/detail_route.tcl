@@ -31,8 +31,15 @@ if {!$routed} {
 }
 
 # TIMING ON EXTRACTED WIRES
+# The extraction goes to the timer only through a SPEF read back for each corner: extract_parasitics
+# alone annotates nothing. On the 88a223f route the clock mean at SS read 317.5 ps and setup +42.8 ps
+# both before and after extract_parasitics, and 582.0 ps and -120.7 ps once the SPEF was read back;
+# this stage's figures had until then been taken with no wire at all.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_2_detail_route.spef
+read_spef -corner slow $build/5_2_detail_route.spef
+read_spef -corner fast $build/5_2_detail_route.spef
 read_constraints_after_tree none
 report_stage 5_2_detail_route [dict create router_violations $violations]
 if {$violations > 0} {
