@@ -83,13 +83,13 @@ $(eval $(call valongo_pim_stage,5_1_global_route,global_route,$(VALONGO_PIM_BUIL
 $(eval $(call valongo_pim_stage,5_2_detail_route,detail_route,$(VALONGO_PIM_BUILD)/5_1_global_route.odb $(VALONGO_PIM_TREE_FILES)))
 
 # ECO ON THE ROUTED DATABASE
-# On the route's own extraction: threshold-voltage swaps (the lanes' clock branches, hold, setup),
-# clock edits (a register leaf fed across the keep-out, a leaf over the clock slew limit, a late
+# On the route's own extraction: the lanes' clock branches to LVT with a detour for each lane still
+# early, threshold-voltage swaps (the lanes' clock branches, hold, setup), clock edits (a register leaf fed across the keep-out, a leaf over the clock slew limit, a late
 # branch's distant buffer), then buffer repair of slew, setup and hold, an incremental route of the
 # nets touched and the detailed router (runs/valongo_pim/eco.rst).
 .PHONY: valongo_pim-eco
 valongo_pim-eco: $(VALONGO_PIM_BUILD)/5_3_eco.odb
-$(eval $(call valongo_pim_stage,5_3_eco,eco,$(VALONGO_PIM_BUILD)/5_2_detail_route.odb $(VALONGO_PIM_TREE_FILES)))
+$(eval $(call valongo_pim_stage,5_3_eco,eco,$(VALONGO_PIM_BUILD)/5_2_detail_route.odb $(VALONGO_PIM_FLOW)/lane_lib.tcl $(VALONGO_PIM_TREE_FILES)))
 # A second round of hold repair on the ECO route's own extraction: buffers on failing hold paths become
 # delay cells of their own width, no cell is added or moved, and the whole die is routed again along the
 # same guides (runs/valongo_pim/eco.rst).
@@ -116,7 +116,7 @@ $(eval $(call valongo_pim_stage,5_3_slew_fix2,slew_round,$(VALONGO_PIM_BUILD)/5_
 # Lane clock branches: LVT, a detour of two BUFx16f for each lane early at either corner, then padding
 # stages on the route's own extraction (runs/valongo_pim/clock.rst, Detour trial), and the trim's setup
 # and hold swaps on the last route.
-$(eval $(call valongo_pim_stage,5_3_lane_clock,lane_clock,$(VALONGO_PIM_BUILD)/5_3_slew_fix2.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_TREE_FILES)))
+$(eval $(call valongo_pim_stage,5_3_lane_clock,lane_clock,$(VALONGO_PIM_BUILD)/5_3_slew_fix2.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_FLOW)/lane_lib.tcl $(VALONGO_PIM_TREE_FILES)))
 $(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_lane_clock.odb))
 
 # The final stage writes the database, DEF, netlist, SDC and SPEF together.

@@ -1,22 +1,33 @@
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] lane_lib.tcl]
 
 # ECO ON THE ROUTED DATABASE
 # The tree, the lanes' clock padding and the repairs before routing were judged on estimated wires;
 # on the extracted route the registers' clock spreads wider, the lanes' clk pins come early, and hold,
-# slew and a few setup paths miss. This stage mends them on the route's own extraction, in two parts:
+# slew and a few setup paths miss. This stage mends them on the route's own extraction, clock first:
+# - the lanes' clock branches become LVT and each lane still early gets a detour; a register alone on
+#   a leaf fed across the keep-out moves to a short chain on its own side; a leaf over the clock slew
+#   limit is split; a late branch's distant buffer moves to its loads; the edits are legalized with
+#   every other cell locked;
 # - threshold-voltage swaps between LVT and RVT twins, which share footprint and pins (lane clock
-#   branches, then hold, then setup), so that no wire moves;
-# - a register alone on a leaf fed across the keep-out is moved to a short chain on its own side,
-#   then slew, setup and hold are repaired with buffers and the kit's delay cells; the new cells are
+#   branches, then hold, then setup), judged on the edited clock, so that no wire moves;
+# - slew, setup and hold are repaired with buffers and the kit's delay cells; the new cells are
 #   legalized with every other cell locked, the nets of new, resized and abutting cells are routed
 #   again, and the detailed router mends the rest.
+# On the 88a223f route the swaps came before the clock edits, and the hold swaps, judged on the
+# unedited clock, left hold at -109.6 ps.
 # The first buffer form of this stage (a23cf27) extracted the route in its own session, which drops
 # the router's patches, and its detailed route then met hundreds of thousands of violations; with the
 # extraction in a child session the same kind of repair routed (runs/valongo_pim/eco.rst).
 read_top_corners $build/5_2_detail_route.odb
 set_thread_count 12
 set_top_rc
+# Nets that this stage changes or makes are estimated from placement, every other net keeps its
+# extraction (read_with_estimates). Clock wires are estimated on M6, as for the tree: on the 88a223f
+# route a lane clock detour (two BUFx16f, 110 um out and back) read +97.0 / +66.9 ps at SS / FF so
+# estimated, and +168.6 / +132.7 ps with the platform's own clock wire values; six routed detours
+# measured 92 to 159 ps at SS, 132 ps on average (runs/valongo_pim/clock.rst, Detour trial).
 restrict_cells
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -52,15 +63,24 @@ proc extract_apart {db_file spef_file tag} {
 }
 extract_apart $build/5_2_detail_route.odb $build/5_3_eco_before.spef before
 
-# Nets that this stage changes before its repair are estimated from placement, and every other net
-# keeps its extraction: the extraction is read again without the changed nets' sections. Names in
-# the SPEF's name map carry escapes that the database's names don't.
+# Nets that this stage changes are estimated from placement, and every other net keeps its
+# extraction. A SPEF read replaces every parasitic of its corner, so a net that the file leaves out
+# has no wire at all: until this stage merged the two, the nets that its edits changed or made were
+# timed with no wire after each reload (a lane's clock detour read +39.5 ps at SS where its
+# placement estimate gives +168.5 ps). So the extraction is written again without the changed nets'
+# sections, the placement estimate of every net is written for each corner by estimate_parasitics,
+# and the estimate's section of each net that the extraction then lacks is appended in the
+# extraction's units; the merged file is read for its corner. Names in the SPEF's name map carry
+# escapes that the database's names don't.
 proc write_spef_without {source target names} {
+  upvar present present
+  set present [dict create]
   set skip [dict create]
   foreach name $names { dict set skip [string map {\\ {}} $name] 1 }
   set in [open $source r]
   set out [open $target w]
   set ids [dict create]
+  set id_names [dict create]
   set in_nets 0
   set dropping 0
   set dropped 0
@@ -69,8 +89,10 @@ proc write_spef_without {source target names} {
       if {[string match {\*D_NET *} $line]} {
         set in_nets 1
       } else {
-        if {[regexp {^(\*\d+)\s+(\S+)\s*$} $line -> id name] && [dict exists $skip [string map {\\ {}} $name]]} {
-          dict set ids $id 1
+        if {[regexp {^(\*\d+)\s+(\S+)\s*$} $line -> id name]} {
+          set plain [string map {\\ {}} $name]
+          dict set id_names $id $plain
+          if {[dict exists $skip $plain]} { dict set ids $id 1 }
         }
         puts $out $line
         continue
@@ -78,8 +100,9 @@ proc write_spef_without {source target names} {
     }
     if {[string match {\*D_NET *} $line]} {
       set key [lindex [split $line] 1]
-      set dropping [expr {[dict exists $ids $key] || [dict exists $skip [string map {\\ {}} $key]]}]
-      if {$dropping} { incr dropped }
+      set plain [expr {[dict exists $id_names $key] ? [dict get $id_names $key] : [string map {\\ {}} $key]}]
+      set dropping [expr {[dict exists $ids $key] || [dict exists $skip $plain]}]
+      if {$dropping} { incr dropped } else { dict set present $plain 1 }
     }
     if {!$dropping} { puts $out $line }
     if {$dropping && [string match {\*END*} $line]} { set dropping 0 }
@@ -88,17 +111,83 @@ proc write_spef_without {source target names} {
   close $out
   return $dropped
 }
-proc reload_parasitics {} {
+# Appends to $target the sections of $estimate (OpenROAD's estimate: PS, FF, KOHM, no name map) of
+# every net not in $present, converted to the extraction's units (NS, PF, OHM); returns their count.
+proc append_estimates {estimate target present} {
+  set in [open $estimate r]
+  set header [read $in 4096]
+  seek $in 0
+  if {![regexp {\*C_UNIT 1 FF} $header] || ![regexp {\*R_UNIT 1 KOHM} $header]} {
+    puts "FAIL ECO: $estimate is not in FF and KOHM"
+    exit 1
+  }
+  set out [open $target a]
+  set part ""
+  set keep 0
+  set count 0
+  # Lines are split on spaces, never read as Tcl lists, which would drop the names' escapes.
+  while {[gets $in line] >= 0} {
+    set fields [split [string trim $line] " "]
+    if {[string match {\*D_NET *} $line]} {
+      set name [lindex $fields 1]
+      set keep [expr {![dict exists $present [string map {\\ {}} $name]]}]
+      if {$keep} {
+        incr count
+        puts $out "*D_NET $name [expr {[lindex $fields 2] / 1000.0}]"
+      }
+      set part ""
+      continue
+    }
+    if {!$keep} continue
+    switch -glob -- $line {
+      {\*CONN*} { set part conn; puts $out $line }
+      {\*CAP*} { set part cap; puts $out $line }
+      {\*RES*} { set part res; puts $out $line }
+      {\*END*} { set part ""; set keep 0; puts $out $line; puts $out "" }
+      default {
+        if {$part eq "cap" && [llength $fields] >= 3} {
+          puts $out "[join [lrange $fields 0 end-1] { }] [expr {[lindex $fields end] / 1000.0}]"
+        } elseif {$part eq "res" && [llength $fields] == 4} {
+          puts $out "[join [lrange $fields 0 end-1] { }] [expr {[lindex $fields end] * 1000.0}]"
+        } else {
+          puts $out $line
+        }
+      }
+    }
+  }
+  close $in
+  close $out
+  return $count
+}
+# Extraction without the nets in $names, estimates for those and for every new net; $rewrite 0
+# keeps the last extraction file (the same names) and renews only the estimates.
+proc read_with_estimates {names tag {rewrite 1}} {
+  global build
+  set edited $build/5_3_eco_$tag.spef
+  if {$rewrite || ![file exists $edited]} {
+    set dropped [write_spef_without $build/5_3_eco_before.spef $edited $names]
+    set ::present_$tag $present
+  } else {
+    set dropped -1
+  }
+  upvar #0 present_$tag kept
+  estimate_parasitics -placement -spef_file $build/5_3_eco_estimate.spef
+  foreach corner {slow fast} {
+    set merged $build/5_3_eco_${tag}_$corner.spef
+    file copy -force $edited $merged
+    set ::estimated_nets [append_estimates $build/5_3_eco_estimate_$corner.spef $merged $kept]
+    read_spef -corner $corner $merged
+  }
+  return $dropped
+}
+proc reload_parasitics {{rewrite 1}} {
   global build extra_nets
   set names [dict keys $extra_nets]
-  set dropped [write_spef_without $build/5_3_eco_before.spef $build/5_3_eco_edited.spef $names]
-  if {$dropped != [llength $names]} {
+  set dropped [read_with_estimates $names edited $rewrite]
+  if {$rewrite && $dropped != [llength $names]} {
     puts "FAIL ECO: [llength $names] changed nets, but $dropped of them found in $build/5_3_eco_before.spef"
     exit 1
   }
-  estimate_parasitics -placement
-  read_spef -corner slow $build/5_3_eco_edited.spef
-  read_spef -corner fast $build/5_3_eco_edited.spef
 }
 read_spef -corner slow $build/5_3_eco_before.spef
 read_spef -corner fast $build/5_3_eco_before.spef
@@ -115,6 +204,32 @@ proc figures {} {
 lassign [figures] setup_before hold_before
 puts [format "ECO before: setup %.1f ps at SS, hold %.1f ps (worst of SS and FF, both modes) (%d s)" \
   $setup_before $hold_before [elapsed]]
+
+set report_dir $build/reports
+file mkdir $report_dir
+set_routing_layers -signal M2-M7 -clock M4-M7
+set dbu [$block getDbUnitsPerMicron]
+
+# Cells as they stand before any edit, so that new, resized and moved ones can be told. A cell that
+# only became its other threshold voltage's twin keeps its footprint and pins, and counts as unchanged.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc vt_base {master} { return [regsub {_ASAP7_75t_[LR]$} $master {}] }
+proc same_cell {inst} {
+  global before
+  set name [$inst getName]
+  if {![dict exists $before $name]} { return 0 }
+  lassign [dict get $before $name] master location
+  return [expr {[vt_base [[$inst getMaster] getName]] eq [vt_base $master] && [$inst getLocation] eq $location}]
+}
+set extra_nets [dict create]
+# The router's incremental mode starts before the first edit, so that every cell that the edits and
+# the repair add, move or remove marks its nets for the incremental route. Started after the clock
+# edits, it read the moved buffers' old guides, and setup repair stopped with GRT-0703 (no segment
+# at the pin's position).
+global_route -start_incremental -congestion_iterations 10 -allow_congestion
 
 # VT TWINS
 # A cell's twin of the other threshold voltage and its flavour, or "" where there is none. Cells are
@@ -134,164 +249,22 @@ set swaps [dict create lane_clock 0 hold 0 setup 0 reverted 0]
 
 # LANE CLOCK PINS
 # Each lane's clk pin plus its insertion should stand within 20 ps of the mean arrival at the top's
-# registers at SS and at FF. The branch's buffers and BUFx2 padding are LVT; an RVT twin is slower. A
-# swap is kept while it lowers the worse of the two offsets.
+# registers at SS and at FF. On the 88a223f route the lanes stood 51 to 97 ps early at SS and 30 to
+# 98 ps at FF (the register mean at SS was 492.8 ps on the tree repair's estimate and 582.0 ps on the
+# route's extraction); the swaps of this section alone left them up to 76 ps early at FF, and the
+# hold repair that followed (4,165 buffers on 1,434 endpoints) was judged against lane clocks that
+# the lane clock stage moves later. So first every branch cell becomes LVT and each lane still more
+# than 20 ps early gets the lane clock stage's detour (lane_lib.tcl), legalized with the other clock
+# edits below; after them a swap of a padding or branch cell is kept while it lowers the worse of the
+# two offsets (LANE CLOCK SWAPS). The lane clock stage sets the padding again on the last route's
+# extraction.
 set insertion [lane_insertion]
-sta::worst_slack_scene [sta::find_scene slow] max
-set register_mean [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
-proc lane_offset {lane} {
-  global insertion register_mean
-  sta::worst_slack_scene [sta::find_scene slow] max
-  set offsets {}
-  foreach corner {slow fast} {
-    lappend offsets [expr {[clock_pin_arrival [get_pins $lane/clk] $corner] + [dict get $insertion $corner] - [dict get $register_mean $corner]}]
-  }
-  return $offsets
-}
-proc worse {pair} { return [expr {max(abs([lindex $pair 0]), abs([lindex $pair 1]))}] }
-set lane_lines {}
-foreach lane [lane_instances] {
-  regexp {(\d+)$} $lane -> index
-  set before [lane_offset $lane]
-  set offset $before
-  # Padding from the end of its chain, then the branch from its last buffer back to the root.
-  set padding {}
-  set branch {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp "^clk_lane${index}_delay(\\d+)\$" $name -> n]} { lappend padding [list $n $name] }
-    if {[regexp "^clk_lane${index}_(\\d+)\$" $name -> n]} { lappend branch [list $n $name] }
-  }
-  set candidates [concat [lmap entry [lsort -integer -decreasing -index 0 $padding] {lindex $entry 1}] \
-    [lmap entry [lsort -integer -decreasing -index 0 $branch] {lindex $entry 1}]]
-  set kept 0
-  foreach name $candidates {
-    if {[worse $offset] <= 5.0} break
-    set cell [get_cells $name]
-    set pair [twin $cell]
-    if {$pair eq ""} continue
-    # Early lanes want slower buffers (RVT), late ones faster (LVT).
-    set want [expr {[lindex $offset 0] + [lindex $offset 1] < 0 ? "R" : "L"}]
-    if {[lindex $pair 1] ne $want} continue
-    swap $cell
-    set trial [lane_offset $lane]
-    if {[worse $trial] < [worse $offset] - 0.5} {
-      set offset $trial
-      incr kept
-    } else {
-      swap $cell
-    }
-  }
-  dict incr swaps lane_clock $kept
-  lappend lane_lines [format "%s %+.1f/%+.1f to %+.1f/%+.1f (%d swaps)" $lane {*}$before {*}$offset $kept]
-}
-puts "ECO lane clocks, SS/FF offsets in ps: [join $lane_lines {, }] ([elapsed] s)"
-
-# HOLD
-# Cells on a failing hold path become RVT where their own worst setup slack, read after the swaps
-# before them, is at least 30 ps, more than one swap adds. The launching register counts as a cell of
-# the path; lanes and clock cells don't.
-proc path_cells {path} {
-  set cells [dict create]
-  foreach point [get_property $path points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell eq ""} continue
-    if {[get_property $cell ref_name] eq "pim_lane"} continue
-    if {[regexp {^(clkbuf|clkload|delaybuf|clk_lane|clk_register|clk_gate)} [get_full_name $cell]]} continue
-    dict set cells [get_full_name $cell] $cell
-  }
-  return [dict values $cells]
-}
-proc output_slack {cell side} {
-  set worst 1e9
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin direction] ne "output"} continue
-    set slack [get_property $pin slack_$side]
-    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
-set hold_lines {}
-for {set round 0} {$round < 6} {incr round} {
-  set candidates [dict create]
-  set endpoints 0
-  foreach mode {0 1} {
-    scan_enable $mode
-    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
-      incr endpoints
-      foreach cell [path_cells $path] {
-        set pair [twin $cell]
-        if {$pair eq "" || [lindex $pair 1] ne "R"} continue
-        dict set candidates [get_full_name $cell] $cell
-      }
-    }
-  }
-  scan_enable 0
-  set done 0
-  dict for {name cell} $candidates {
-    # Setup room: the cell's worst setup slack at SS in the functional mode.
-    if {[output_slack $cell max] < 30.0} continue
-    swap $cell
-    incr done
-  }
-  lassign [figures] setup hold
-  lappend hold_lines [format "round %d: %d failing hold paths, %d swaps, setup %.1f ps, hold %.1f ps" $round $endpoints $done $setup $hold]
-  dict incr swaps hold $done
-  if {$done == 0 || $hold >= 0} break
-}
-puts "ECO hold: [join $hold_lines {; }] ([elapsed] s)"
-
-# SETUP
-# Cells on a failing setup path become LVT where their own worst hold slack, in both modes, is at
-# least 20 ps.
-set setup_lines {}
-for {set round 0} {$round < 4} {incr round} {
-  set candidates [dict create]
-  set endpoints 0
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
-    incr endpoints
-    foreach cell [path_cells $path] {
-      set pair [twin $cell]
-      if {$pair eq "" || [lindex $pair 1] ne "L"} continue
-      dict set candidates [get_full_name $cell] $cell
-    }
-  }
-  set done 0
-  dict for {name cell} $candidates {
-    set hold_room [output_slack $cell min]
-    scan_enable 1
-    set hold_room [expr {min($hold_room, [output_slack $cell min])}]
-    scan_enable 0
-    if {$hold_room < 20.0} continue
-    swap $cell
-    incr done
-  }
-  lassign [figures] setup hold
-  lappend setup_lines [format "round %d: %d failing setup paths, %d swaps, setup %.1f ps, hold %.1f ps" $round $endpoints $done $setup $hold]
-  dict incr swaps setup $done
-  if {$done == 0 || $setup >= 0} break
-}
-puts "ECO setup: [join $setup_lines {; }] ([elapsed] s)"
-
-# SWAPS DONE
-lassign [figures] setup_swapped hold_swapped
-puts [format "ECO after swaps: setup %.1f ps at SS, hold %.1f ps, swaps %s (%d s)" $setup_swapped $hold_swapped $swaps [elapsed]]
-set report_dir $build/reports
-file mkdir $report_dir
-set_routing_layers -signal M2-M7 -clock M4-M7
-set dbu [$block getDbUnitsPerMicron]
-
-# Cells as they stand before any cell is added, so that new, resized and moved ones can be told.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set extra_nets [dict create]
-# The router's incremental mode starts before the first edit, so that every cell that the edits and
-# the repair add, move or remove marks its nets for the incremental route. Started after the clock
-# edits, it read the moved buffers' old guides, and setup repair stopped with GRT-0703 (no segment
-# at the pin's position).
-global_route -start_incremental -congestion_iterations 10 -allow_congestion
+set lane_vt [lane_branch_lvt]
+set lvt_offsets [lane_all_offsets]
+lane_show ECO "lane clocks all LVT ($lane_vt swaps), SS/FF" $lvt_offsets
+set plans [lane_detour_plans $lvt_offsets ECO]
+lassign [lane_add_detours $plans eco_detour ECO] detour_nets detour_new_nets detour_cells
+dict for {name net} $detour_nets { dict set extra_nets $name $net }
 
 # REGISTERS ON A LEAF FED ACROSS THE KEEP-OUT
 # At b0a9abc drain station 0's out_valid register (x = 49 um) hung alone on clknet_leaf_63_clk_regs,
@@ -415,13 +388,7 @@ foreach edit $edits {
       if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
       $iterm connect $chain
     }
-    if {$count == 1} {
-      reload_parasitics
-    } else {
-      estimate_parasitics -placement
-      read_spef -corner slow $build/5_3_eco_edited.spef
-      read_spef -corner fast $build/5_3_eco_edited.spef
-    }
+    reload_parasitics [expr {$count == 1}]
     sta::worst_slack_scene [sta::find_scene slow] max
     set error 0.0
     foreach corner {slow fast} {
@@ -583,10 +550,7 @@ puts "ECO late branches: [dict size $late_pins] register clock pins over 40 ps a
 # on a moved buffer whose pins stood where it was put, not yet legalized.
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  lassign [dict get $before $name] master location
-  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} continue
+  if {![same_cell $inst]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -596,6 +560,137 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 global_route -end_incremental -congestion_iterations 10 -allow_congestion
 reload_parasitics
 global_route -start_incremental -congestion_iterations 10 -allow_congestion
+
+# LANE CLOCK SWAPS
+lane_show ECO "lane clocks after [dict size $plans] detours (estimate), SS/FF" [lane_all_offsets]
+proc worse {pair} { return [expr {max(abs([lindex $pair 0]), abs([lindex $pair 1]))}] }
+set lane_lines {}
+foreach lane [lane_instances] {
+  regexp {(\d+)$} $lane -> index
+  set before_offset [lane_offset $lane]
+  set offset $before_offset
+  # Padding from the end of its chain, then the branch from its last buffer back to the root.
+  set padding {}
+  set branch {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp "^clk_lane${index}_delay(\\d+)\$" $name -> n]} { lappend padding [list $n $name] }
+    if {[regexp "^clk_lane${index}_(\\d+)\$" $name -> n]} { lappend branch [list $n $name] }
+  }
+  set candidates [concat [lmap entry [lsort -integer -decreasing -index 0 $padding] {lindex $entry 1}] \
+    [lmap entry [lsort -integer -decreasing -index 0 $branch] {lindex $entry 1}]]
+  set kept 0
+  foreach name $candidates {
+    if {[worse $offset] <= 5.0} break
+    set cell [get_cells $name]
+    set pair [twin $cell]
+    if {$pair eq ""} continue
+    # Early lanes want slower buffers (RVT), late ones faster (LVT).
+    set want [expr {[lindex $offset 0] + [lindex $offset 1] < 0 ? "R" : "L"}]
+    if {[lindex $pair 1] ne $want} continue
+    swap $cell
+    set trial [lane_offset $lane]
+    if {[worse $trial] < [worse $offset] - 0.5} {
+      set offset $trial
+      incr kept
+    } else {
+      swap $cell
+    }
+  }
+  dict incr swaps lane_clock $kept
+  lappend lane_lines [format "%s %+.1f/%+.1f to %+.1f/%+.1f (%d swaps)" $lane {*}$before_offset {*}$offset $kept]
+}
+puts "ECO lane clocks, SS/FF offsets in ps: [join $lane_lines {, }] ([elapsed] s)"
+
+# HOLD
+# Cells on a failing hold path become RVT where their own worst setup slack, read after the swaps
+# before them, is at least 30 ps, more than one swap adds. The launching register counts as a cell of
+# the path; lanes and clock cells don't.
+proc path_cells {path} {
+  set cells [dict create]
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq ""} continue
+    if {[get_property $cell ref_name] eq "pim_lane"} continue
+    if {[regexp {^(clkbuf|clkload|delaybuf|clk_lane|clk_register|clk_gate)} [get_full_name $cell]]} continue
+    dict set cells [get_full_name $cell] $cell
+  }
+  return [dict values $cells]
+}
+proc output_slack {cell side} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "output"} continue
+    set slack [get_property $pin slack_$side]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+set hold_lines {}
+for {set round 0} {$round < 6} {incr round} {
+  set candidates [dict create]
+  set endpoints 0
+  foreach mode {0 1} {
+    scan_enable $mode
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+      incr endpoints
+      foreach cell [path_cells $path] {
+        set pair [twin $cell]
+        if {$pair eq "" || [lindex $pair 1] ne "R"} continue
+        dict set candidates [get_full_name $cell] $cell
+      }
+    }
+  }
+  scan_enable 0
+  set done 0
+  dict for {name cell} $candidates {
+    # Setup room: the cell's worst setup slack at SS in the functional mode.
+    if {[output_slack $cell max] < 30.0} continue
+    swap $cell
+    incr done
+  }
+  lassign [figures] setup hold
+  lappend hold_lines [format "round %d: %d failing hold paths, %d swaps, setup %.1f ps, hold %.1f ps" $round $endpoints $done $setup $hold]
+  dict incr swaps hold $done
+  if {$done == 0 || $hold >= 0} break
+}
+puts "ECO hold: [join $hold_lines {; }] ([elapsed] s)"
+
+# SETUP
+# Cells on a failing setup path become LVT where their own worst hold slack, in both modes, is at
+# least 20 ps.
+set setup_lines {}
+for {set round 0} {$round < 4} {incr round} {
+  set candidates [dict create]
+  set endpoints 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+    incr endpoints
+    foreach cell [path_cells $path] {
+      set pair [twin $cell]
+      if {$pair eq "" || [lindex $pair 1] ne "L"} continue
+      dict set candidates [get_full_name $cell] $cell
+    }
+  }
+  set done 0
+  dict for {name cell} $candidates {
+    set hold_room [output_slack $cell min]
+    scan_enable 1
+    set hold_room [expr {min($hold_room, [output_slack $cell min])}]
+    scan_enable 0
+    if {$hold_room < 20.0} continue
+    swap $cell
+    incr done
+  }
+  lassign [figures] setup hold
+  lappend setup_lines [format "round %d: %d failing setup paths, %d swaps, setup %.1f ps, hold %.1f ps" $round $endpoints $done $setup $hold]
+  dict incr swaps setup $done
+  if {$done == 0 || $setup >= 0} break
+}
+puts "ECO setup: [join $setup_lines {; }] ([elapsed] s)"
+
+# SWAPS DONE
+lassign [figures] setup_swapped hold_swapped
+puts [format "ECO after swaps: setup %.1f ps at SS, hold %.1f ps, swaps %s (%d s)" $setup_swapped $hold_swapped $swaps [elapsed]]
 
 # REPAIR WITH BUFFERS
 # Slew and capacitance first, with scan_en free so that its tree is repaired too, then setup, then hold
@@ -620,10 +715,7 @@ puts [format "ECO after buffer repair (new nets estimated): setup %.1f ps, hold 
 
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  lassign [dict get $before $name] master location
-  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} continue
+  if {![same_cell $inst]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -640,13 +732,8 @@ set touched $extra_nets
 set changed {}
 set added 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} continue
-  } else {
-    incr added
-  }
+  if {[same_cell $inst]} continue
+  if {![dict exists $before [$inst getName]]} { incr added }
   lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -679,6 +766,17 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "ECO: $added cells added, [llength $changed] new, resized or moved, $neighbours beside them, [dict size $touched] nets to route again ([elapsed] s)"
+
+# ESTIMATE AFTER LEGALIZATION
+# The repair's own figures come before its cells are legalized. Here the nets to route again are
+# estimated from the legal placement and every other net keeps its extraction, so that a cell moved
+# far from its wire shows before the route (on the 88a223f route the repair's estimate read setup
+# +4.0 ps and the routed result -402.3 ps). The figure is reported; it stops nothing.
+read_with_estimates [dict keys $touched] legal
+lassign [figures] setup_legal hold_legal
+puts [format "ECO after legalization (nets to route again estimated): setup %.1f ps at SS, hold %.1f ps (%d s)" \
+  $setup_legal $hold_legal [elapsed]]
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 -path_group clk
 # The incremental route gets few congestion passes: what it leaves is local to the new cells, and
 # the detailed router resolves it.
 global_route -end_incremental -congestion_iterations 10 -allow_congestion \
@@ -775,6 +873,7 @@ lassign [figures] setup_after hold_after
 puts [format "ECO after: setup %.1f ps at SS, hold %.1f ps, swaps %s, %d cells added (%d s)" \
   $setup_after $hold_after $swaps $added [elapsed]]
 report_stage 5_3_eco [dict create setup_before $setup_before hold_before $hold_before \
+  setup_legal $setup_legal hold_legal $hold_legal lane_detours [dict size $plans] \
   lane_clock_swaps [dict get $swaps lane_clock] hold_swaps [dict get $swaps hold] setup_swaps [dict get $swaps setup] \
   clock_edits [llength $edits] added_cells $added rerouted_nets [dict size $touched] router_violations $violations]
 if {$violations > 0} {

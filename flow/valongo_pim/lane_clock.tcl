@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] route_lib.tcl]
 source [file join [file dirname [info script]] trim_lib.tcl]
+source [file join [file dirname [info script]] lane_lib.tcl]
 
 # LANE CLOCK BRANCHES
 # Check-final wants each lane's clk pin plus the lane's insertion within 20 ps of the top's register
@@ -32,120 +33,18 @@ read_spef -corner fast $build/5_3_lane_clock_before.spef
 read_constraints_after_tree none
 
 set insertion [lane_insertion]
-proc refresh_mean {} {
-  global register_mean
-  sta::worst_slack_scene [sta::find_scene slow] max
-  set register_mean [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
-}
-proc lane_offset {lane} {
-  global insertion register_mean
-  sta::worst_slack_scene [sta::find_scene slow] max
-  set offsets {}
-  foreach corner {slow fast} {
-    lappend offsets [expr {[clock_pin_arrival [get_pins $lane/clk] $corner] + [dict get $insertion $corner] - [dict get $register_mean $corner]}]
-  }
-  return $offsets
-}
-proc all_offsets {} {
-  refresh_mean
-  set out [dict create]
-  foreach lane [lane_instances] { dict set out $lane [lane_offset $lane] }
-  return $out
-}
-proc show {title offsets} {
-  set parts {}
-  dict for {lane pair} $offsets { lappend parts [format "%s %+.1f/%+.1f" $lane {*}$pair] }
-  puts "$::label $title: [join $parts {, }]"
-}
 lassign [figures] setup0 hold0
-show "as routed (SS/FF)" [all_offsets]
+lane_show $label "as routed (SS/FF)" [lane_all_offsets]
 puts [format "$label: setup %.1f ps, hold %.1f ps as routed" $setup0 $hold0]
 
-# Branch cells to LVT
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clk_lane* $name]} continue
-  set cell [get_cells $name]
-  if {[lvt_twin $cell] ne ""} { replace_cell $cell [lvt_twin $cell] }
-}
-set lvt [all_offsets]
-show "all LVT" $lvt
-
-# Plans
-set seg_ss 110.0
-set seg_ff 88.0
-set plans [dict create]
-dict for {lane pair} $lvt {
-  lassign $pair oss off
-  if {min($oss, $off) >= -20.0} continue
-  regexp {(\d+)$} $lane -> index
-  set padding {}
-  foreach inst [$block getInsts] {
-    if {[regexp "^clk_lane${index}_delay(\\d+)\$" [$inst getName] -> n]} { lappend padding [list $n $inst] }
-  }
-  set padding [lmap entry [lsort -integer -index 0 $padding] {lindex $entry 1}]
-  set best ""
-  for {set k 0} {$k <= [llength $padding]} {incr k} {
-    set worst [expr {max(abs($oss + $seg_ss - 19.0 * $k), abs($off + $seg_ff - 10.6 * $k))}]
-    if {$best eq "" || $worst < [lindex $best 1]} { set best [list $k $worst] }
-  }
-  dict set plans $lane [list $index [lindex $best 0] $padding]
-  puts [format "$label plan %s: remove %d of %d padding stages, predicted worst %.1f ps" $lane [lindex $best 0] [llength $padding] [lindex $best 1]]
-}
-
+# Branch cells to LVT, then a detour for each lane still early (procedures in lane_lib.tcl)
+lane_branch_lvt
+set lvt [lane_all_offsets]
+lane_show $label "all LVT" $lvt
+set plans [lane_detour_plans $lvt $label]
 global_route -start_incremental -congestion_iterations 10 -allow_congestion
-set touched [dict create]
-set new_names {}
-set buf [$db findMaster BUFx16f_ASAP7_75t_L]
-dict for {lane plan} $plans {
-  lassign $plan index k padding
-  # the last branch buffer, which drives the lane's clk pin
-  set last ""
-  foreach inst [$block getInsts] {
-    if {[regexp "^clk_lane${index}_(\\d+)\$" [$inst getName] -> n] && ($last eq "" || $n > [lindex $last 0])} { set last [list $n $inst] }
-  }
-  set last [lindex $last 1]
-  # take out the last k padding stages
-  foreach inst [lrange $padding end-[expr {$k - 1}] end] {
-    if {$k == 0} break
-    set in_net [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm Y] getNet]
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm getInst] eq $inst} continue
-      $iterm disconnect
-      $iterm connect $in_net
-    }
-    [$inst findITerm A] disconnect
-    [$inst findITerm Y] disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
-    dict set touched [$in_net getName] $in_net
-  }
-  # detour before the last branch buffer
-  set feed [[$last findITerm A] getNet]
-  set box [$last getBBox]
-  set x [[$last getBBox] xMin]
-  set y [[$last getBBox] yMin]
-  set far_x [expr {$x + 110 * $dbu}]
-  if {$far_x > 330 * $dbu} { set far_x [expr {$x - 110 * $dbu}] }
-  set out_inst [odb::dbInst_create $block $buf clk_lane${index}_detour_out]
-  set back_inst [odb::dbInst_create $block $buf clk_lane${index}_detour_back]
-  set out_net [odb::dbNet_create $block clk_lane${index}_detour_out_net]
-  set back_net [odb::dbNet_create $block clk_lane${index}_detour_back_net]
-  $out_net setSigType CLOCK
-  $back_net setSigType CLOCK
-  $out_inst setLocation $x $y
-  $back_inst setLocation $far_x $y
-  foreach inst [list $out_inst $back_inst] { $inst setPlacementStatus PLACED; lappend new_names [$inst getName] }
-  [$last findITerm A] disconnect
-  [$out_inst findITerm A] connect $feed
-  [$out_inst findITerm Y] connect $out_net
-  [$back_inst findITerm A] connect $out_net
-  [$back_inst findITerm Y] connect $back_net
-  [$last findITerm A] connect $back_net
-  foreach net [list $feed $out_net $back_net] { dict set touched [$net getName] $net }
-  puts [format "$label %s: detour out at (%.1f, %.1f), back at (%.1f, %.1f) um" $lane [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$far_x / 1000.0}] [expr {$y / 1000.0}]]
-}
+lassign [lane_add_detours $plans detour $label] touched new_nets new_names
+foreach name $new_nets { dict set touched $name [$block findNet $name] }
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $new_names [$inst getName]] >= 0} continue
@@ -175,13 +74,13 @@ extract_apart $build/5_3_lane_clock_route.odb $build/5_3_lane_clock_route.spef 5
 read_spef -corner slow $build/5_3_lane_clock_route.spef
 read_spef -corner fast $build/5_3_lane_clock_route.spef
 read_constraints_after_tree none
-show "after the detour" [all_offsets]
+lane_show $label "after the detour" [lane_all_offsets]
 lassign [figures] setup1 hold1
 puts [format "$label: setup %.1f ps, hold %.1f ps after (%d s)" $setup1 $hold1 [elapsed]]
 
 # PADDING STEP ON THE ROUTE'S OWN EXTRACTION
-set before [all_offsets]
-show "before" $before
+set before [lane_all_offsets]
+lane_show $label "before" $before
 # Per lane: stages to take out (>0) or add (<0), from the offsets and 19 / 10.6 ps a stage
 set changes [dict create]
 dict for {lane pair} $before {
@@ -279,8 +178,8 @@ extract_apart $build/5_3_lane_clock_padding.odb $build/5_3_lane_clock_after.spef
 read_spef -corner slow $build/5_3_lane_clock_after.spef
 read_spef -corner fast $build/5_3_lane_clock_after.spef
 read_constraints_after_tree none
-set after [all_offsets]
-show "after the padding step" $after
+set after [lane_all_offsets]
+lane_show $label "after the padding step" $after
 
 # SETUP AND HOLD TRIM ON THE FINAL ROUTE
 # Every earlier stage routes again after its last swaps, and on the 56b6927 release run the slew
