@@ -72,7 +72,7 @@ top, slew fix, make signoff 1140d91   final       +7.7      0         +1.3 FF   
 top, lane clocks, signoff 3cdf179     final       +7.6      0         +1.2 FF    8,324       59,451  valongo_pim/clock.rst
 lane, reset mends, release run        signed off  +15.3     0         +3.7 FF    4,227       20,220  valongo_pim/release.rst
 top, release run 88a223f              grt         -141.7    -1,177    -123.7 FF  8,262       58,926  valongo_pim/release.rst
-top, release run 88a223f              drt         +42.8     0         -42.8 FF   8,262       58,926  valongo_pim/release.rst
+top, release run 88a223f              drt         -120.7    -1,235    -138.9 FF  8,262       58,926  valongo_pim/release.rst
 top, release run 88a223f              eco         -402.3    -14,075   -20.2 FF   8,789       64,110  valongo_pim/release.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
@@ -107,4 +107,7 @@ run passes (SIGNOFF PASS, 29 checks; ``valongo_pim/signoff_1140d91.txt``).
 The 3cdf179 row's WNS and hold are the sign-off run's too (the lane clock
 stage's own reading: +7.6 ps and +1.3 ps), and its ``make signoff`` is the
 first in which every own check passes as well
-(``valongo_pim/own_checks_3cdf179.txt``).
+(``valongo_pim/own_checks_3cdf179.txt``). The 88a223f drt row is the stage's report when run again at
+3e9e639 on the same route (its database identical byte for byte); the
+stage had first reported +42.8 ps and -42.8 ps, taken with no wire,
+since it did not read its extraction back.

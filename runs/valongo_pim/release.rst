@@ -297,9 +297,88 @@ built; every file that the lane's stages read is the same in both.
   legalization. Cells pushed far from their wires in the crowded middle
   band, or a repair buffer over a lane or the keep-out, which have no rows
   (as ``wire5075`` in the tree repair), would explain the path; this was
-  read from the log and the database, not tested. Why the ECO stage read
-  hold 96 ps worse than the detailed route stage's own extraction
-  (-42.8 ps at FF, -50.1 ps at SS), was not found before this record was
-  written. The later stages (trim, slew split and slew fix) are not built
+  read from the log and the database, not tested. The ECO stage read
+  hold 96 ps worse than the detailed route stage's figures (-42.8 ps at
+  FF, -50.1 ps at SS) because those figures had been taken with no wire
+  (see below). The later stages (trim, slew split and slew fix) are not built
   to mend a 400 ps miss, so this run is not expected to reach sign-off as
   it stands; it goes on, for the stages' own checks on a routed database.
+
+Figures with no wire, and the ECO stage's order (3e9e639, 04af3d5)
+------------------------------------------------------------------
+
+The 88a223f run's databases were still on the machine the next day, so
+its detailed route database was read in scratch sessions:
+
+* Detailed route stage: it called ``extract_parasitics`` and then timed
+  the design without reading a SPEF. On the route's database the clock
+  mean at SS read 317.5 ps and setup +42.8 ps both before and after
+  ``extract_parasitics``, and 582.0 ps and -120.7 ps once the SPEF was
+  written and read back for each corner. Every figure that the stage gave
+  (+42.8 / -42.8 ps in this run, +33.1 / -54.3 ps in the 56b6927 run, the
+  3cdf179 build's) was timed with no wire. The stage now writes its SPEF
+  and reads it back (3e9e639). Run again on 3e9e639 in the same clone,
+  the stage wrote a database identical byte for byte to the first one,
+  and reported setup -120.7 ps at SS (TNS -1,235 ps), hold -138.9 ps at
+  FF and -89.3 ps at SS, clock mean 582.0 ps and spread 204.2 ps at SS:
+  the ECO stage's own figures before its edits.
+* ECO stage reloads: the stage dropped the changed nets from the
+  extraction, estimated every net from placement and read the edited
+  SPEF. A SPEF read leaves a net that the file lacks with no parasitic,
+  so each net that the clock edits changed or made was timed with no
+  wire from then on: a lane clock detour (two BUFx16f, 110 um out and
+  back) read +39.5 ps at SS so, where its placement estimate on M6 gives
+  +97.0 ps (+168.6 ps with the platform's own clock wire values; six
+  routed detours measured 92 to 159 ps in the lane clock trial,
+  ``clock.rst``). The stage now appends the placement estimate of each
+  net that its extraction lacks, in the extraction's units, and reads the
+  merged file for each corner; with no change the merged read gives the
+  extraction's figures exactly (setup -120.7 ps, hold -138.9 ps).
+* Hold endpoints under 5 ps on the route's extraction, functional mode
+  (start and end units): merge FIFO to itself 545 (worst -39.3 ps),
+  dispatch FIFO to root station 519 (-56.5 ps), ``rd_data`` to the channel
+  interface 281 (-25.0 ps), lanes 0, 2 and 7 to the drain stations 375
+  (-59.1 to -68.3 ps), lane 4 to drain station 0 one (-138.9 ps, the
+  register alone on ``clknet_leaf_64_clk_regs``, whose leaf buffer's
+  stage takes 192.2 ps at FF across the keep-out), and 73 others; in shift
+  mode 20.
+* Register clock arrivals at SS on the extraction: 539.6 to 743.8 ps,
+  mean 582.0 ps; the branches under ``clkbuf_3_5_0_clk_regs`` (mean
+  640.6 ps), ``clkbuf_3_0_0_clk_regs`` (615.2 ps) and
+  ``clkbuf_3_7_0_clk_regs`` (612.9 ps) are late. The tree repair's
+  estimate (clock wires on M6) had put the mean at 492.8 ps; the lanes,
+  padded to that estimate, stood 51 to 97 ps early at SS and 30 to 98 ps
+  at FF. The same route estimated from placement with other clock wire
+  values gave these register means at SS (FF):
+
+  ===========================  ===============  ===============
+  clock wire estimate          mean SS          mean FF
+  ===========================  ===============  ===============
+  M6 (the flow's)              493.4 ps         291.5 ps
+  M5                           513.3 ps         314.0 ps
+  M4                           531.0 ps         325.6 ps
+  M3                           550.3 ps         357.7 ps
+  platform's own values        588.1 ps         398.3 ps
+  extraction                   582.0 ps         370.9 ps
+  ===========================  ===============  ===============
+
+  The tree is balanced on M6 wire, so the whole register tree comes out
+  about 90 ps slower than balanced and every lane early. The estimate's
+  layer was studied before (``clock.rst``: an M2 to M5 estimate left the
+  same scatter and more hold buffers); it is not changed in this run.
+
+Changes in 04af3d5, for the ECO stage only (every stage before it
+stands): the merged reload above; the clock edits (lane detours, the
+leaf fed across the keep-out, the leaf split, the late branches) come
+before the threshold-voltage swaps, so that the hold and setup swaps and
+the buffer repair are judged on the edited clock; each lane still more
+than 20 ps early after its branch becomes LVT gets the lane clock stage's
+detour (the procedures moved to ``lane_lib.tcl``, which the lane clock
+stage now sources too), except a lane that the detour would not bring
+nearer its target (lane 4 here: -50.8 / -30.5 ps, +59.2 ps with a
+detour); and an estimate after the last legalization (the nets to route
+again estimated, the rest extracted) is reported before the route. A
+scratch run of the lane clock stage on the detailed route database, cut
+after its detours' legalization, gave the same plans as before the move.
+The run went on in the same clone from the ECO stage at 15:02, on
+04af3d5.
