@@ -689,8 +689,12 @@ for {set round 0} {$round < 4} {incr round} {
 puts "ECO setup: [join $setup_lines {; }] ([elapsed] s)"
 
 # SWAPS DONE
+# The swaps came after the last estimate, and the estimator counts their nets as changed; the repair
+# below stops on that (EST-0104, inconsistent parasitics state) unless the estimate is made again.
+# The swaps change no wire, so the same extraction file serves.
 lassign [figures] setup_swapped hold_swapped
 puts [format "ECO after swaps: setup %.1f ps at SS, hold %.1f ps, swaps %s (%d s)" $setup_swapped $hold_swapped $swaps [elapsed]]
+reload_parasitics 0
 
 # REPAIR WITH BUFFERS
 # Slew and capacitance first, with scan_en free so that its tree is repaired too, then setup, then hold
