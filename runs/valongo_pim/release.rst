@@ -381,4 +381,35 @@ again estimated, the rest extracted) is reported before the route. A
 scratch run of the lane clock stage on the detailed route database, cut
 after its detours' legalization, gave the same plans as before the move.
 The run went on in the same clone from the ECO stage at 15:02, on
-04af3d5.
+04af3d5 (``make valongo_pim-final`` from its second start, so that the
+lane's sign-off, which had passed again on 04af3d5 with 28 checks, was
+not run a third time).
+
+* First start, 04af3d5: the ECO stage stopped after its swaps, in the
+  buffer repair's first call, with ``[ERROR EST-0104] inconsistent
+  parasitics state``: the swaps now come after the clock edits' estimate,
+  and the estimator counted their nets as changed. 1f263dc makes the
+  estimate again after the swaps (the same extraction file serves, since
+  a swap changes no wire); the stage started again at 15:30.
+* ECO stage on 1f263dc, before its route (its own log): seven lanes got
+  a detour (lane 4 none); with the clock edits the lanes stood at -48.6
+  to +4.0 ps at SS and -31.7 to -7.0 ps at FF on the estimate, and after
+  the lane clock swaps at -2.8 to +20.5 ps at SS and -24.2 to -1.8 ps at
+  FF. 904 register clock pins stood over 40 ps after the mean, against
+  1,133 before the edits. The hold swaps started from 1,198 failing hold
+  paths and -55.2 ps (1,665 and -109.6 ps in the first order) and ended
+  at -50.2 ps; after the setup swaps setup read +2.7 ps. The buffer repair
+  buffered 779 nets for slew (978 buffers) and put 3,911 hold buffers on
+  1,320 endpoints (4,165 on 1,434 before); on its own estimate setup
+  +2.2 ps, hold +5.0 ps. The legalization moved the 5,186 new and resized
+  cells by 13,281 um in all, 80.8 um at most. Estimated after it (the nets
+  to route again from placement, the rest extracted) setup read -121.7 ps
+  at SS and hold -38.3 ps. The worst setup path runs inside the merge
+  FIFO, from ``read_pointer[2]`` through three HB4xp67 hold cells (132 to
+  141 ps each at SS) to ``out_data[44]``, whose clock came 77 ps before
+  the launch register's. The nets to route again include every net of
+  each cell that abuts a new or resized cell, clock leaf nets among them,
+  and those were estimated on M6 like the tree rather than read from the
+  extraction; whether the 77 ps comes from that estimate or from a clock
+  cell that the legalization moved (the clock edits' cells were not
+  locked in it) was not found before the route started.
