@@ -569,6 +569,15 @@ foreach lane [lane_instances] {
   regexp {(\d+)$} $lane -> index
   set before_offset [lane_offset $lane]
   set offset $before_offset
+  # A detour's wire is estimated short of its route: on the 1f263dc ECO the seven detours read about
+  # 97 / 67 ps (SS / FF) on the estimate and came out 89 to 160 / 64 to 124 ps on the route (122 / 90
+  # on average, read from the offsets), and the swaps that the short estimate asked for left five of
+  # the seven detoured lanes 39 to 88 ps late at SS. A detoured lane is left to the lane clock stage's
+  # padding step on the last route.
+  if {[dict exists $plans $lane]} {
+    lappend lane_lines [format "%s %+.1f/%+.1f (detour, no swaps)" $lane {*}$offset]
+    continue
+  }
   # Padding from the end of its chain, then the branch from its last buffer back to the root.
   set padding {}
   set branch {}
@@ -696,6 +705,12 @@ lassign [figures] setup_swapped hold_swapped
 puts [format "ECO after swaps: setup %.1f ps at SS, hold %.1f ps, swaps %s (%d s)" $setup_swapped $hold_swapped $swaps [elapsed]]
 reload_parasitics 0
 
+# Cells as they stand before the buffer repair, the clock edits' cells among them, already legal.
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] [list [vt_base [[$inst getMaster] getName]] [$inst getLocation]]
+}
+
 # REPAIR WITH BUFFERS
 # Slew and capacitance first, with scan_en free so that its tree is repaired too, then setup, then hold
 # in both modes with the kit's delay cells, which the flow otherwise leaves out with every *xp* cell
@@ -717,9 +732,14 @@ scan_enable 0
 lassign [figures] setup_repaired hold_repaired
 puts [format "ECO after buffer repair (new nets estimated): setup %.1f ps, hold %.1f ps (%d s)" $setup_repaired $hold_repaired [elapsed]]
 
+# Only the cells that the repair added or resized move: every other cell, the clock edits' cells
+# among them, is locked, so that the clock that the swaps and the repair were judged on stays as it
+# was. Until 1f263dc only the cells of the stage's start were locked here.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![same_cell $inst]} continue
+  set name [$inst getName]
+  if {![dict exists $before_repair $name]} continue
+  if {[dict get $before_repair $name] ne [list [vt_base [[$inst getMaster] getName]] [$inst getLocation]]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -744,6 +764,9 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+# The nets whose own pins changed or moved; the neighbours' nets added below are routed again too,
+# but keep their extraction in the estimate after legalization.
+set changed_nets [dict keys $touched]
 set rows [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} continue
@@ -772,14 +795,16 @@ dict for {name net} $touched {
 puts "ECO: $added cells added, [llength $changed] new, resized or moved, $neighbours beside them, [dict size $touched] nets to route again ([elapsed] s)"
 
 # ESTIMATE AFTER LEGALIZATION
-# The repair's own figures come before its cells are legalized. Here the nets to route again are
-# estimated from the legal placement and every other net keeps its extraction, so that a cell moved
-# far from its wire shows before the route (on the 88a223f route the repair's estimate read setup
-# +4.0 ps and the routed result -402.3 ps). The figure is reported; it stops nothing.
-read_with_estimates [dict keys $touched] legal
+# The repair's own figures come before its cells are legalized. Here the nets whose pins changed or
+# moved are estimated from the legal placement and every other net keeps its extraction, so that a
+# cell moved far from its wire shows before the route (on the 88a223f route the repair's estimate
+# read setup +4.0 ps and the routed result -402.3 ps). The figure is reported; it stops nothing.
+# With the neighbours' nets estimated too, clock leaf nets among them, the figure on 1f263dc read
+# setup -121.7 ps, the merge FIFO's output registers clocked 77 ps before their launch register.
+read_with_estimates $changed_nets legal
 lassign [figures] setup_legal hold_legal
-puts [format "ECO after legalization (nets to route again estimated): setup %.1f ps at SS, hold %.1f ps (%d s)" \
-  $setup_legal $hold_legal [elapsed]]
+puts [format "ECO after legalization (changed nets estimated): setup %.1f ps at SS (TNS %.1f ps), hold %.1f ps (%d s)" \
+  $setup_legal [tns_ps slow max] $hold_legal [elapsed]]
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 -path_group clk
 # The incremental route gets few congestion passes: what it leaves is local to the new cells, and
 # the detailed router resolves it.

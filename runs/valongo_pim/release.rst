@@ -413,3 +413,49 @@ not run a third time).
   extraction; whether the 77 ps comes from that estimate or from a clock
   cell that the legalization moved (the clock edits' cells were not
   locked in it) was not found before the route started.
+
+* ECO stage on 1f263dc, its route and result: the whole-die route ended
+  with 28 router markers (3 in the first order), 127 minutes for the
+  stage. On its own extraction: setup -316.9 ps at SS
+  (TNS -8.92 ns), hold -46.3 ps at FF and -58.7 ps at SS; clock mean
+  578.5 ps and spread 88.2 ps at SS; 63,827 instances. 156 of the 157
+  failing setup endpoints are inside the merge FIFO, from
+  ``read_pointer[2]`` through its select buffers and the output mux to
+  ``out_data``: each of the two worst carries three HB4xp67 hold cells
+  (144 to 173 ps each at SS) that the hold repair put on the mux for the
+  entry registers' paths. The other is ``u_root_station`` to a column station
+  (-8.9 ps). The detoured lanes came out late: lane offsets at SS / FF
+  +52.1 / +19.4 (lane 0), +88.3 / +39.5 (1), +39.0 / -6.5 (2),
+  +41.3 / +2.4 (3), +7.3 / -3.1 (4, no detour), +5.1 / +7.6 (5),
+  +40.1 / +25.0 (6), -4.9 / -9.2 ps (7). Read from these offsets, the
+  detours took 89 to 160 ps at SS (122 ps on average) and 64 to 124 ps at
+  FF (90 ps), against about 97 / 67 ps on the stage's M6 estimate, and the
+  lane clock swaps that the short estimate asked for (25 in all) had moved
+  the detoured lanes 7 to 36 ps later at SS on the estimate. The worst hold is at lane 1's ``bcast_data`` inputs, which
+  the late lane captures.
+* Clock gates on the detailed route's extraction (the route before the
+  ECO stage): the registers behind the merge FIFO's output gate arrive at
+  615.4 ps at SS and 403.2 ps at FF on average, and those behind the root
+  station's data gate at 611.6 and 400.1 ps, against 558.4 to 577.5 ps
+  and 348.2 to 359.1 ps for the merge FIFO's eight entry gates and 556.6
+  to 561.8 ps and 350.4 to 353.6 ps for the dispatch FIFO's four (register
+  mean 582.0 / 370.9 ps). The capture side of the entry-to-output paths
+  (545 hold endpoints inside the merge FIFO) and of the dispatch FIFO to
+  root station paths (519) is thus 38 to 57 ps late at SS and 44 to 55 ps
+  at FF, about the same at both corners, so wire rather than cells; the output gate has no
+  padding stage, the root station's data gate one. Mending these hold
+  paths with data-path delay cells is what costs the merge FIFO's select
+  paths their setup; moving those two gates earlier in the tree, or
+  setting the gates' balance on the route's extraction, is the mend that
+  this record points to. It has not been tried.
+* Changes after this run, not yet run (the ECO stage's inputs change, so
+  the next run repeats it): a detoured lane gets no lane clock swap in the
+  ECO stage (left to the lane clock stage's padding step on the last
+  route); the legalization after the repair locks every cell that stood
+  before the repair, the clock edits' cells among them, so that only the
+  repair's own cells move; and the estimate after that legalization takes
+  only the nets whose pins changed or moved from placement, the
+  neighbours' nets keeping their extraction.
+* The run went on with the second ECO round (``5_3_eco_hold``) at 17:40
+  on this ECO database.
+
