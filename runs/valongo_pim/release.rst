@@ -457,5 +457,29 @@ not run a third time).
   only the nets whose pins changed or moved from placement, the
   neighbours' nets keeping their extraction.
 * The run went on with the second ECO round (``5_3_eco_hold``) at 17:40
-  on this ECO database.
+  on this ECO database; it was stopped in its route at 17:55, and the
+  ECO stage started again in the same clone on 03741dd.
+* ECO stage on 03741dd, before its route: the same edits (5 lane clock
+  swaps, all on lane 4, which has no detour), 3,894 hold swaps and 49
+  setup swaps; the buffer repair buffered 779 nets for slew (978 buffers)
+  and put 4,010 hold buffers on 1,356 endpoints; setup +2.2 ps and hold
+  +5.0 ps on its estimate. After the legalization, with only the nets
+  whose pins changed estimated: setup -82.4 ps at SS (TNS -384.7 ps),
+  hold +5.0 ps. The worst path is the same merge FIFO select path through
+  three HB4xp67 cells (132 to 140 ps each at SS), its capture clock now
+  14.7 ps before its launch clock, against 77 ps in the 1f263dc figure;
+  03741dd changes both of that gap's possible causes (the neighbours'
+  clock nets estimated on M6, clock edit cells free in the legalization),
+  so which one made it is not known.
+* A trial not taken into the flow: a clock gate whose registers stood
+  more than 15 ps after the register mean at both corners was fed one
+  stage earlier (from the input of the buffer or padding stage that drove
+  its clock pin), in a scratch copy of the stage cut after that step. On
+  the estimate seven gates moved, and after the reload their registers
+  stood at -44.0 to +46.8 ps at SS, far from the -17 to +22 ps that the
+  saved arrivals predicted: each move puts the gate on a larger clock net
+  whose extraction then gives way to its M6 estimate, which moves every
+  other load of that net too. A clock change like this one has to be
+  judged on a route of its own, as the lane clock stage judges its
+  padding.
 
