@@ -482,4 +482,17 @@ not run a third time).
   other load of that net too. A clock change like this one has to be
   judged on a route of its own, as the lane clock stage judges its
   padding.
+* A second trial not taken: the tree stage run again in a scratch copy on
+  the release run's placement, with the platform's own clock wire values
+  in place of the M6 estimate (the only change). On its own estimate the
+  register mean at SS came out at 634.9 ps with a spread of 157.7 ps
+  (M6 tree: 492.7 ps and 54.5 ps), the register tree was delayed by 5
+  stages as before, the lanes were padded by 0 to 18 stages (0 to 9), and
+  before repair setup read -115.6 ps at SS and hold -153.1 ps at FF
+  (-26.6 ps and -91.8 ps). Each spread is on its own estimate: read with
+  the platform's values (the routed database, every net estimated from
+  placement), the M6 tree's registers spread from 533.6 to 750.5 ps at
+  SS. Whether a tree built on the platform's
+  values comes out better balanced on its route needs that route; the
+  estimate's layer stays as it is until then.
 
