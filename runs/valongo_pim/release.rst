@@ -494,5 +494,9 @@ not run a third time).
   placement), the M6 tree's registers spread from 533.6 to 750.5 ps at
   SS. Whether a tree built on the platform's
   values comes out better balanced on its route needs that route; the
-  estimate's layer stays as it is until then.
+  estimate's layer stays as it is until then. The trial's tree repair
+  (on the same values) then inserted 9,931 hold buffers and took the
+  instances from 50,520 to 62,708 (the M6 tree's repair: 50,565 to
+  56,215), ending at setup -0.9 ps at SS and hold +9.7 ps at FF on its
+  estimate.
 
