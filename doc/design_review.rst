@@ -329,16 +329,27 @@ are named by their plusarg.
        5 to 100 ps before the edge, staging and accumulators compared)
      - passed
    * - F3
-     - ``rst_n`` falls a few picoseconds before the ``clk`` edge at which a
-       register read's acknowledge rises. The acknowledge register sees it
-       still high and the snapshot's clock gate already low, and where the
-       ``rst_n`` wire to the ``hclk`` synchronizer is longer than a ``clk``
-       period the read ends with OKAY and the previous read's value.
+     - An asynchronous ``rst_n`` reaches the flops of the ``clk`` end at
+       different edges. Falling a few picoseconds before the edge at which a
+       register read's acknowledge rises, it found the acknowledge register
+       still high and the snapshot's clock gate already closed, so the read
+       ended with OKAY and the previous read's value. Falling a few
+       picoseconds before the next edge, it dropped the acknowledge while
+       ``echo_pending`` still took its old value, so the gate opened again
+       and the snapshot took the registers' values after the reset. Either
+       way the read ended with OKAY where the ``rst_n`` wire to the
+       ``hclk`` synchronizer is long and the acknowledge wire lets ``hclk``
+       catch the acknowledge.
      - medium
-     - The snapshot's clock gate no longer takes ``rst_n``, so every edge
-       at which an acknowledge can rise also loads the snapshot, with the
-       registers' values from before the reset.
-     - ``make reset-race``, read case (20 ps between the two ends' reset,
-       ``rst_n`` and acknowledge wires within the crossing's bounds, every
-       ``hclk`` phase)
+     - The snapshot's clock gate takes no ``rst_n``, so every edge at which
+       an acknowledge can rise also loads the snapshot with the registers'
+       values from before the reset. A flop without a reset,
+       ``acknowledged``, holds from the acknowledge until ``request_c``
+       falls, and keeps the gate closed and the request from acting again
+       for that whole time, whichever edge the reset reaches the
+       acknowledge register at.
+     - ``make reset-race``, read cases (20 ps between the acknowledge's and
+       the snapshot's reset, and ``echo_pending``'s reset 20 ps after the
+       acknowledge register's; ``rst_n`` and acknowledge wires within the
+       crossing's bounds, every ``hclk`` phase)
      - passed

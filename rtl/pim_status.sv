@@ -37,6 +37,8 @@ module pim_status (
   logic request_c;
   logic core_echo_n_c;
   logic echo_pending;                      // core reset not yet seen back from hclk
+  logic acknowledged;                      // acknowledge raised for the request now up
+  logic answered;
   logic held;
   logic blocked;
   logic action;
@@ -83,11 +85,21 @@ module pim_status (
 
   assign held = echo_pending || !core_echo_n_c || !fabric_reset_n_c;
   assign blocked = !rst_n || held;
-  assign action = request_c && !acknowledge && !blocked;
+  assign action = request_c && !answered && !blocked;
 
   always_ff @(posedge clk) begin
     acknowledge <= request_c && !blocked;
   end
+
+  // A request is answered from the edge at which its acknowledge rises until request_c falls, even
+  // where rst_n drops the acknowledge first. This flop takes no reset, so no skew on the rst_n net can
+  // clear it at another edge than the acknowledge register, and request_c, which falls before any
+  // later request can rise, clears it.
+  always_ff @(posedge clk) begin
+    acknowledged <= request_c && (acknowledge || acknowledged);
+  end
+
+  assign answered = acknowledge || acknowledged;
 
   // REGISTER WRITES
   assign apply_write = action && request_write;
@@ -150,12 +162,14 @@ module pim_status (
     endcase
   end
 
-  // The snapshot loads for a read whenever its acknowledge may rise, rst_n aside. An asynchronous
-  // rst_n can reach the acknowledge register and this gate at different edges, and an acknowledge
-  // without its snapshot would end the read with OKAY and the previous read's value.
+  // The snapshot loads for a read at every edge at which its acknowledge may rise, rst_n aside, and
+  // holds from the acknowledge until request_c falls. An asynchronous rst_n can reach the acknowledge
+  // register, echo_pending and this gate at different edges: an acknowledge without its snapshot
+  // would end the read with OKAY and the previous read's value, and a snapshot taken after a reset
+  // dropped the acknowledge would end it with OKAY and a value from after the reset.
   pim_clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(request_c && !acknowledge && !held && !request_write),
+    .enable(request_c && !answered && !held && !request_write),
     .test_enable(scan_en),
     .gated_clk(snapshot_clk)
   );
