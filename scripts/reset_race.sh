@@ -33,7 +33,7 @@ sources="$rtl/pim_pkg.sv $(ls "$rtl"/*.sv | grep -v '/pim_pkg\.sv$') $macro_mode
 echo "+timescale+1ns/100fs" >"$work/timescale.f"
 
 # COMPILE
-for bench in fabric core read; do
+for bench in fabric core read echo; do
   iverilog -g2012 -f "$work/timescale.f" -s "reset_race_${bench}_tb" -o "$work/$bench.vvp" $sources >"$work/${bench}_compile.log" 2>&1 \
     || { cat "$work/${bench}_compile.log"; fail "iverilog could not compile the $bench reset bench"; }
 done
@@ -41,7 +41,7 @@ done
 # RUN EVERY CASE
 # Every case runs before the verdict, so one failure does not hide another.
 reasons=""
-for bench in fabric core read; do
+for bench in fabric core read echo; do
   log=$work/${bench}_run.log
   timeout 120 vvp -n "$work/$bench.vvp" >"$log" 2>&1
   status=$?

@@ -1007,3 +1007,341 @@ module reset_race_read_tb;
   end
 
 endmodule
+
+module reset_race_echo_tb;
+
+  localparam real CLK_PERIOD = 1.111;
+  localparam real HCLK_PERIOD = 2.222;
+  localparam real HOLD = 0.1;
+  localparam int RESET_SKEW_PS = 20;              // echo_pending's rst_n after the acknowledge register's
+  localparam int PHASE_STEP_PS = 50;
+  localparam int PHASES = 45;
+  localparam int OFFSET_STEP_PS = 3;
+  localparam int OFFSETS = 14;                    // 1 to 40 ps
+  localparam int ACKNOWLEDGE_WIRES = 3;
+  localparam int RESET_WIRES = 3;
+  localparam int CORE_RESET_CLK = 12;
+  localparam int FABRIC_RESET_HCLK = 6;
+  localparam int SETTLE_HCLK = 12;
+  localparam int MAC_PULSES = 3;
+  localparam int TILE_PULSES = 7;
+  localparam logic [11:0] MAC_OPS_ADDRESS = 12'h010;
+  localparam logic [11:0] TILES_ADDRESS = 12'h018;
+  localparam int TRIALS = ACKNOWLEDGE_WIRES * RESET_WIRES * PHASES * OFFSETS;
+
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int WRONG = 2;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  logic        hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0]  htrans = 2'b00;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'b010;
+  logic [31:0] hwdata = '0;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+
+  logic mac_issued = 1'b0;
+  logic tile_done = 1'b0;
+
+  logic        request;
+  logic [2:0]  request_index;
+  logic        request_write;
+  logic [2:0]  request_data;
+  logic        acknowledge;
+  logic [31:0] snapshot;
+  logic        core_reset_n_h;
+  logic        fabric_reset_n_c;
+
+  // WIRES TO THE SLAVE
+  // Swept within the crossing bounds of the constraints, 1,111 ps for the acknowledge and
+  // 2,222 ps for rst_n.
+  real  acknowledge_wire = 0.0;
+  real  reset_wire = 0.0;
+  logic acknowledge_slave = 1'b0;
+  logic slave_rst_n = 1'b0;
+
+  always @(acknowledge) begin
+    acknowledge_slave <= #(acknowledge_wire) acknowledge;
+  end
+
+  always @(rst_n) begin
+    slave_rst_n <= #(reset_wire) rst_n;
+  end
+
+  // UNITS
+  pim_ahb_slave u_ahb_slave (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hready(hreadyout),
+    .hwdata(hwdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .rst_n(slave_rst_n),
+    .core_reset_n_h(core_reset_n_h),
+    .fabric_reset_n_c(fabric_reset_n_c),
+    .request(request),
+    .request_index(request_index),
+    .request_write(request_write),
+    .request_data(request_data),
+    .acknowledge(acknowledge_slave),
+    .snapshot(snapshot)
+  );
+
+  pim_status u_status (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .mac_issued(mac_issued),
+    .stall_cycle(1'b0),
+    .tile_done(tile_done),
+    .illegal_cmd(1'b0),
+    .unexpected_beat(1'b0),
+    .run_active(1'b0),
+    .run_expects(1'b0),
+    .drain_active(1'b0),
+    .load_owed(1'b0),
+    .credits_free(3'd4),
+    .hresetn(hresetn),
+    .fabric_reset_n_c(fabric_reset_n_c),
+    .core_reset_n_h(core_reset_n_h),
+    .request(request),
+    .request_index(request_index),
+    .request_write(request_write),
+    .request_data(request_data),
+    .acknowledge(acknowledge),
+    .snapshot(snapshot)
+  );
+
+  // ECHO_PENDING RESET SKEW
+  // Every flop of the unit takes rst_n, except echo_pending, which takes it RESET_SKEW_PS later.
+  // At an edge between the two arrivals the next value under the late copy is worked out before
+  // the nonblocking updates and forced after every flop has sampled the edge, so the unit's own
+  // update of echo_pending is discarded. The force is released at the falling edge, and
+  // echo_pending keeps the forced value until the unit assigns it at the next edge.
+  logic rst_n_late = 1'b0;
+  logic echo_next;
+
+  always @(rst_n) begin
+    rst_n_late <= #(RESET_SKEW_PS / 1000.0) rst_n;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n !== rst_n_late) begin
+      echo_next = !rst_n_late ? 1'b1 : !u_status.core_echo_n_c ? 1'b0 : u_status.echo_pending;
+      #0;
+      force u_status.echo_pending = echo_next;
+      @(negedge clk);
+      release u_status.echo_pending;
+    end
+  end
+
+  // CLOCKS
+  // Both clocks stop between trials and restart with clk rising phase after hclk.
+  event clocks_start;
+  logic clocks_on = 1'b0;
+  real phase = 0.0;
+
+  always begin
+    @(clocks_start);
+    while (clocks_on) begin
+      #(HCLK_PERIOD / 2) hclk = 1'b1;
+      #(HCLK_PERIOD / 2) hclk = 1'b0;
+    end
+  end
+
+  always begin
+    @(clocks_start);
+    #(phase + HCLK_PERIOD / 2 - CLK_PERIOD / 2);
+    while (clocks_on) begin
+      #(CLK_PERIOD / 2) clk = 1'b1;
+      #(CLK_PERIOD / 2) clk = 1'b0;
+    end
+  end
+
+  // AHB READ
+  task automatic read_register(input logic [11:0] address, output logic error, output logic [31:0] data);
+    @(posedge hclk);
+    #(HOLD);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+
+    @(posedge hclk);
+    #(HOLD);
+    hsel = 1'b0;
+    htrans = 2'b00;
+
+    @(negedge hclk);
+    while (!hreadyout)
+      @(negedge hclk);
+    error = hresp;
+    data = hrdata;
+    @(posedge hclk);
+  endtask
+
+  // ONE TRIAL
+  task automatic run_trial(input int phase_ps, input int offset_ps, output int outcome);
+    logic tiles_error;
+    logic [31:0] tiles_value;
+    logic error;
+    logic [31:0] value;
+    logic acknowledge_edge;
+    logic echo_edge;
+    logic echo_expected;
+    logic [31:0] mac_ops_edge;
+    string trial;
+    string response;
+
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    phase = phase_ps / 1000.0;
+    clocks_on = 1'b1;
+    -> clocks_start;
+
+    // RESETS
+    fork
+      begin
+        repeat (CORE_RESET_CLK) @(posedge clk);
+        #(HOLD) rst_n = 1'b1;
+      end
+      begin
+        repeat (FABRIC_RESET_HCLK) @(posedge hclk);
+        #(HOLD) hresetn = 1'b1;
+      end
+    join
+    repeat (SETTLE_HCLK) @(posedge hclk);
+
+    // COUNTERS
+    for (int cycle = 0; cycle < TILE_PULSES; cycle++) begin
+      @(posedge clk);
+      #(HOLD);
+      mac_issued = cycle < MAC_PULSES;
+      tile_done = 1'b1;
+    end
+    @(posedge clk);
+    #(HOLD);
+    mac_issued = 1'b0;
+    tile_done = 1'b0;
+
+    // TILES READ
+    // Leaves TILE_PULSES in the snapshot, so a MAC_OPS read that misses its own snapshot shows.
+    read_register(TILES_ADDRESS, tiles_error, tiles_value);
+
+    // MAC_OPS READ AND CORE RESET
+    // rst_n falls offset_ps before the clk edge after the one that raises the acknowledge, and
+    // stays low for CORE_RESET_CLK clk edges.
+    fork
+      read_register(MAC_OPS_ADDRESS, error, value);
+      begin
+        @(posedge acknowledge);
+        #(CLK_PERIOD - offset_ps / 1000.0);
+        rst_n = 1'b0;
+        @(posedge clk);
+        #(HOLD);
+        acknowledge_edge = acknowledge;
+        echo_edge = u_status.echo_pending;
+        mac_ops_edge = u_status.mac_ops;
+        repeat (CORE_RESET_CLK - 1) @(posedge clk);
+        #(HOLD) rst_n = 1'b1;
+      end
+    join
+    repeat (SETTLE_HCLK) @(posedge hclk);
+
+    // CHECK
+    // At the edge the acknowledge and the counters must take the reset, and echo_pending only
+    // when its late rst_n is already low, or the trial says nothing about the race.
+    echo_expected = offset_ps >= RESET_SKEW_PS;
+    trial = $sformatf("acknowledge wire %0d ps, rst_n wire %0d ps, phase %0d ps, rst_n %0d ps before the edge",
+                      int'(acknowledge_wire * 1000.0), int'(reset_wire * 1000.0), phase_ps, offset_ps);
+    response = error === 1'b0 ? "OKAY" : "ERROR";
+    if (tiles_error !== 1'b0 || tiles_value !== TILE_PULSES) begin
+      outcome = WRONG;
+      $display("WRONG %s: TILES read before the reset ended with %s and %0d", trial,
+               tiles_error === 1'b0 ? "OKAY" : "ERROR", tiles_value);
+    end else if (acknowledge_edge !== 1'b0 || mac_ops_edge !== 0) begin
+      outcome = WRONG;
+      $display("WRONG %s: acknowledge %b and MAC_OPS %0d after the edge, expected 0 and 0", trial,
+               acknowledge_edge, mac_ops_edge);
+    end else if (echo_edge !== echo_expected) begin
+      outcome = WRONG;
+      $display("WRONG %s: echo_pending %b after the edge, expected %b", trial, echo_edge, echo_expected);
+    end else if (error === 1'b1) begin
+      outcome = ERROR;
+    end else if (error === 1'b0 && value === MAC_PULSES) begin
+      outcome = OKAY;
+    end else begin
+      outcome = WRONG;
+      $display("WRONG %s: MAC_OPS read ended with %s and %0d, MAC_OPS was %0d", trial, response, value, MAC_PULSES);
+    end
+
+    clocks_on = 1'b0;
+    #5;
+  endtask
+
+  // SWEEP
+  function automatic int acknowledge_wire_ps(input int index);
+    return 500 * index;
+  endfunction
+
+  function automatic int reset_wire_ps(input int index);
+    case (index)
+      0: return 0;
+      1: return 500;
+      default: return 1500;
+    endcase
+  endfunction
+
+  int wrong_total = 0;
+
+  initial begin
+    for (int acknowledge_index = 0; acknowledge_index < ACKNOWLEDGE_WIRES; acknowledge_index++) begin
+      acknowledge_wire = acknowledge_wire_ps(acknowledge_index) / 1000.0;
+      for (int reset_index = 0; reset_index < RESET_WIRES; reset_index++) begin
+        int count [3];
+        int outcome;
+
+        reset_wire = reset_wire_ps(reset_index) / 1000.0;
+        foreach (count[i])
+          count[i] = 0;
+        for (int step = 0; step < PHASES; step++) begin
+          for (int offset = 0; offset < OFFSETS; offset++) begin
+            run_trial(step * PHASE_STEP_PS, 1 + offset * OFFSET_STEP_PS, outcome);
+            count[outcome]++;
+          end
+        end
+        wrong_total += count[WRONG];
+        $display("echo_pending %0d ps late, acknowledge wire %0d ps, rst_n wire %0d ps: %0d trials, %0d okay, %0d error, %0d wrong",
+                 RESET_SKEW_PS, acknowledge_wire_ps(acknowledge_index), reset_wire_ps(reset_index),
+                 PHASES * OFFSETS, count[OKAY], count[ERROR], count[WRONG]);
+      end
+    end
+
+    if (wrong_total == 0)
+      $display("ECHO RESET RACE PASS: every MAC_OPS read ended with ERROR or its value before the reset in %0d trials", TRIALS);
+    else
+      $display("ECHO RESET RACE FAIL: %0d of %0d MAC_OPS reads went wrong", wrong_total, TRIALS);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("ECHO RESET RACE FAIL: time-out");
+    $finish;
+  end
+
+endmodule
