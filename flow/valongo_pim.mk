@@ -82,6 +82,14 @@ $(eval $(call valongo_pim_stage,4_2_cts_repair,cts_repair,$(VALONGO_PIM_BUILD)/4
 $(eval $(call valongo_pim_stage,5_1_global_route,global_route,$(VALONGO_PIM_BUILD)/4_2_cts_repair.odb $(VALONGO_PIM_TREE_FILES)))
 $(eval $(call valongo_pim_stage,5_2_detail_route,detail_route,$(VALONGO_PIM_BUILD)/5_1_global_route.odb $(VALONGO_PIM_TREE_FILES)))
 
+# CLOCK BALANCE ON THE ROUTE
+# Each clock gate's registers and each lane's clk pin against the register mean on the route's own
+# extraction: padding out or in, a gate fed one tree stage up, a detour for an early lane; the changed
+# nets are routed, and a second pass sets the padding on that route's extraction.
+.PHONY: valongo_pim-clock-eco
+valongo_pim-clock-eco: $(VALONGO_PIM_BUILD)/5_3_clock.odb
+$(eval $(call valongo_pim_stage,5_3_clock,clock_eco,$(VALONGO_PIM_BUILD)/5_2_detail_route.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/lane_lib.tcl $(VALONGO_PIM_TREE_FILES)))
+
 # ECO ON THE ROUTED DATABASE
 # On the route's own extraction: the lanes' clock branches to LVT with a detour for each lane still
 # early, threshold-voltage swaps (the lanes' clock branches, hold, setup), clock edits (a register leaf fed across the keep-out, a leaf over the clock slew limit, a late
@@ -89,7 +97,7 @@ $(eval $(call valongo_pim_stage,5_2_detail_route,detail_route,$(VALONGO_PIM_BUIL
 # nets touched and the detailed router (runs/valongo_pim/eco.rst).
 .PHONY: valongo_pim-eco
 valongo_pim-eco: $(VALONGO_PIM_BUILD)/5_3_eco.odb
-$(eval $(call valongo_pim_stage,5_3_eco,eco,$(VALONGO_PIM_BUILD)/5_2_detail_route.odb $(VALONGO_PIM_FLOW)/lane_lib.tcl $(VALONGO_PIM_TREE_FILES)))
+$(eval $(call valongo_pim_stage,5_3_eco,eco,$(VALONGO_PIM_BUILD)/5_3_clock.odb $(VALONGO_PIM_FLOW)/lane_lib.tcl $(VALONGO_PIM_TREE_FILES)))
 # A second round of hold repair on the ECO route's own extraction: buffers on failing hold paths become
 # delay cells of their own width, no cell is added or moved, and the whole die is routed again along the
 # same guides (runs/valongo_pim/eco.rst).

@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] lane_lib.tcl]
 # ECO ON THE ROUTED DATABASE
 # The tree, the lanes' clock padding and the repairs before routing were judged on estimated wires;
 # on the extracted route the registers' clock spreads wider, the lanes' clk pins come early, and hold,
-# slew and a few setup paths miss. This stage mends them on the route's own extraction, clock first:
+# slew and a few setup paths miss. The clock balance stage (clock_eco.tcl) sets the gates and lanes
+# against the register mean on routes of its own first. This stage mends the rest on the route's own
+# extraction, clock first:
 # - the lanes' clock branches become LVT and each lane still early gets a detour; a register alone on
 #   a leaf fed across the keep-out moves to a short chain on its own side; a leaf over the clock slew
 #   limit is split; a late branch's distant buffer moves to its loads; the edits are legalized with
@@ -20,7 +22,7 @@ source [file join [file dirname [info script]] lane_lib.tcl]
 # The first buffer form of this stage (a23cf27) extracted the route in its own session, which drops
 # the router's patches, and its detailed route then met hundreds of thousands of violations; with the
 # extraction in a child session the same kind of repair routed (runs/valongo_pim/eco.rst).
-read_top_corners $build/5_2_detail_route.odb
+read_top_corners $build/5_3_clock.odb
 set_thread_count 12
 set_top_rc
 # Nets that this stage changes or makes are estimated from placement, every other net keeps its
@@ -61,7 +63,7 @@ proc extract_apart {db_file spef_file tag} {
     exit 1
   }
 }
-extract_apart $build/5_2_detail_route.odb $build/5_3_eco_before.spef before
+extract_apart $build/5_3_clock.odb $build/5_3_eco_before.spef before
 
 # Nets that this stage changes are estimated from placement, and every other net keeps its
 # extraction. A SPEF read replaces every parasitic of its corner, so a net that the file leaves out
