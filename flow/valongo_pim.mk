@@ -84,8 +84,8 @@ $(eval $(call valongo_pim_stage,5_2_detail_route,detail_route,$(VALONGO_PIM_BUIL
 
 # CLOCK BALANCE ON THE ROUTE
 # Each clock gate's registers and each lane's clk pin against the register mean on the route's own
-# extraction: padding out or in, a gate fed one tree stage up, a detour for an early lane; the changed
-# nets are routed, and a second pass sets the padding on that route's extraction.
+# extraction: padding out or in, a gate fed one tree stage up, a detour for an early lane; the die is
+# routed again along the detailed route's guides.
 .PHONY: valongo_pim-clock-eco
 valongo_pim-clock-eco: $(VALONGO_PIM_BUILD)/5_3_clock.odb
 $(eval $(call valongo_pim_stage,5_3_clock,clock_eco,$(VALONGO_PIM_BUILD)/5_2_detail_route.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/lane_lib.tcl $(VALONGO_PIM_TREE_FILES)))

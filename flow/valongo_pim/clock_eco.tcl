@@ -11,8 +11,8 @@ source [file join [file dirname [info script]] lane_lib.tcl]
 # put delay cells on the output mux, which cost the FIFO's select paths their setup. Here each clock
 # gate's registers and each lane's clk pin are set against the register mean on this route's own
 # extraction, before any data repair: a gate's feed loses padding stages or moves up one tree stage
-# and gains BUFx2 stages, a lane gets the detour of lane_lib.tcl, the changed nets are routed, and a
-# second pass corrects the padding on that route's extraction.
+# and gains BUFx2 stages, a lane gets the detour of lane_lib.tcl, and the die is routed again. The ECO
+# stage reads this route.
 set label "Clock ECO"
 read_top_corners $build/5_2_detail_route.odb
 set_thread_count 12
@@ -195,7 +195,7 @@ set stage_step {19.0 10.6}
 # Plans for every gate off by more than the tolerance at either corner. The feed points are the chain's
 # own pin, the input of each padding stage and, past the padding, the input of the tree buffer that
 # drives the chain, except the clk port's own net.
-proc gate_plans {offsets allow_tree} {
+proc gate_plans {offsets} {
   global gates stage_step tolerance label
   set plans [dict create]
   dict for {name gate} $gates {
@@ -210,7 +210,7 @@ proc gate_plans {offsets allow_tree} {
       lappend points [list [rise_arrival $input slow] [rise_arrival $input fast]]
     }
     set driver [$feed getFirstOutput]
-    if {$allow_tree && $driver ne "NULL" && [regexp {^(clkbuf|delaybuf)_} [[$driver getInst] getName]]} {
+    if {$driver ne "NULL" && [regexp {^(clkbuf|delaybuf)_} [[$driver getInst] getName]]} {
       set input [[$driver getInst] findITerm A]
       if {$input ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"} {
         lappend points [list [rise_arrival $input slow] [rise_arrival $input fast]]
@@ -250,104 +250,18 @@ proc gate_plans {offsets allow_tree} {
 }
 
 # Carries out gate plans: the kept padding stages and the new ones are built again as one chain.
-proc apply_gate_plans {plans pass} {
+proc apply_gate_plans {plans} {
   global gates
   set touched [dict create]
   set new_names {}
   dict for {name plan} $plans {
     lassign $plan clock_pin feed kept added location
     set index [dict get $gates $name index]
-    lassign [set_chain $clock_pin $feed [expr {$kept + $added}] clk_gate_eco${pass}_$index $location] nets names
+    lassign [set_chain $clock_pin $feed [expr {$kept + $added}] clk_gate_eco_$index $location] nets names
     set touched [dict merge $touched $nets]
     lappend new_names {*}$names
   }
   return [list $touched $new_names]
-}
-
-# LANE PADDING
-# The pin that a lane's padding feeds: the detour's first buffer where there is one, else the branch's
-# last buffer.
-proc lane_padding_pin {index} {
-  global block
-  set detour ""
-  set last ""
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp "^clk_lane${index}_\[a-z_\]*detour_out\$" $name]} { set detour $inst }
-    if {[regexp "^clk_lane${index}_(\\d+)\$" $name -> n] && ($last eq "" || $n > [lindex $last 0])} { set last [list $n $inst] }
-  }
-  if {$detour ne ""} { return [$detour findITerm A] }
-  return [[lindex $last 1] findITerm A]
-}
-
-proc lane_plans {offsets} {
-  global stage_step tolerance label
-  set plans [dict create]
-  dict for {lane offset} $offsets {
-    if {max(abs([lindex $offset 0]), abs([lindex $offset 1])) <= $tolerance} continue
-    regexp {(\d+)$} $lane -> index
-    set pin [lane_padding_pin $index]
-    lassign [padding_chain $pin] feed padding
-    set points [list [list [rise_arrival $pin slow] [rise_arrival $pin fast]]]
-    foreach inst $padding {
-      set input [$inst findITerm A]
-      lappend points [list [rise_arrival $input slow] [rise_arrival $input fast]]
-    }
-    set change [best_change $offset $points $stage_step 4]
-    if {$change eq ""} continue
-    lassign $change bypass n worst ss ff
-    if {$bypass == 0 && $n == 0} continue
-    set box [[$pin getInst] getBBox]
-    dict set plans $lane [list $pin $feed [expr {[llength $padding] - $bypass}] $n [list [$box xMin] [$box yMin]] $index]
-    puts [format "$label plan %s: %+.1f / %+.1f ps, %d of %d padding stages out and %d in, predicted %+.1f / %+.1f ps" \
-      $lane {*}$offset $bypass [llength $padding] $n $ss $ff]
-  }
-  return $plans
-}
-
-proc apply_lane_plans {plans} {
-  set touched [dict create]
-  set new_names {}
-  dict for {lane plan} $plans {
-    lassign $plan pin feed kept added location index
-    lassign [set_chain $pin $feed [expr {$kept + $added}] clk_lane$index $location] nets names
-    set touched [dict merge $touched $nets]
-    lappend new_names {*}$names
-  }
-  return [list $touched $new_names]
-}
-
-# ROUTE THE EDITS
-# New cells are legalized with every other cell locked, the nets that changed and those of the cells
-# beside the new ones are routed again, and the router's markers are cleaned up.
-proc route_edits {touched new_names stage} {
-  global block label report_dir
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $new_names [$inst getName]] >= 0} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement -max_displacement {80 60}
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-  foreach name $new_names {
-    set box [[$block findInst $name] getBBox]
-    dict for {net_name net} [nets_of_cells_near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0.1] { dict set touched $net_name $net }
-  }
-  dict for {name -} $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/${stage}_congestion.rpt
-  global_connect
-  puts "$label: [dict size $touched] nets to route again, [llength $new_names] new cells ([elapsed] s)"
-  set first [detailed_route_retry $stage $label]
-  lassign [clean_markers $stage $label] markers history
-  puts "$label: $first markers after the route, [llength $markers] after clean-up[expr {[llength $history] ? " ([join $history {; }])" : ""}] ([elapsed] s)"
-  return [llength $markers]
 }
 
 # AS ROUTED
@@ -360,69 +274,78 @@ lane_show $label "as routed (SS/FF)" $lane0
 puts [format "$label: setup %.1f ps, hold %.1f ps as routed, worst gate %.1f ps, worst lane %.1f ps (%d s)" \
   $setup0 $hold0 [worst_offset $gate0] [worst_offset $lane0] [elapsed]]
 
-# FIRST PASS
+# EDITS
 # Lanes: branch cells to LVT and a detour for each early lane (lane_lib.tcl). Gates: padding out or in,
 # or a feed one tree stage up.
 set lane_vt [lane_branch_lvt]
 set lane_lvt [lane_all_offsets]
 lane_show $label "all LVT ($lane_vt swaps)" $lane_lvt
 set detours [lane_detour_plans $lane_lvt $label]
-set plans [gate_plans $gate0 1]
+set plans [gate_plans $gate0]
 global_route -start_incremental -congestion_iterations 10 -allow_congestion
 lassign [lane_add_detours $detours clock_detour $label] touched detour_nets new_names
 foreach name $detour_nets { dict set touched $name [$block findNet $name] }
-lassign [apply_gate_plans $plans 1] gate_nets gate_names
+lassign [apply_gate_plans $plans] gate_nets gate_names
 set touched [dict merge $touched $gate_nets]
 lappend new_names {*}$gate_names
-if {[llength $new_names] || [dict size $touched]} {
-  set markers1 [route_edits $touched $new_names 5_3_clock_first]
-} else {
-  global_route -end_incremental -congestion_iterations 10 -allow_congestion
-  set markers1 0
-}
-write_db $build/5_3_clock_first.odb
-read_route $build/5_3_clock_first.odb 5_3_clock_first
-lassign [figures] setup1 hold1
-set gate1 [gate_offsets]
-set lane1 [lane_all_offsets]
-show_offsets "first pass (SS / FF)" $gate1
-lane_show $label "first pass (SS/FF)" $lane1
-puts [format "$label: setup %.1f ps, hold %.1f ps after the first pass, worst gate %.1f ps, worst lane %.1f ps (%d s)" \
-  $setup1 $hold1 [worst_offset $gate1] [worst_offset $lane1] [elapsed]]
 
-# SECOND PASS
-# Padding only, on the first pass's route.
-set gate_plans2 [gate_plans $gate1 0]
-set lane_plans2 [lane_plans $lane1]
-if {[dict size $gate_plans2] || [dict size $lane_plans2]} {
-  global_route -start_incremental -congestion_iterations 10 -allow_congestion
-  lassign [apply_gate_plans $gate_plans2 2] touched new_names
-  lassign [apply_lane_plans $lane_plans2] lane_nets lane_names
-  set touched [dict merge $touched $lane_nets]
-  lappend new_names {*}$lane_names
-  set markers [route_edits $touched $new_names 5_3_clock_second]
-  write_db $build/5_3_clock_second.odb
-  read_route $build/5_3_clock_second.odb 5_3_clock_after
-} else {
-  set markers $markers1
-  puts "$label: no second pass"
-  read_route $build/5_3_clock_first.odb 5_3_clock_after
+# ROUTE THE EDITS
+# New cells are legalized with every other cell locked and the changed nets are routed again by the
+# global router. Then every net's wires go and its guides stay, so that the detailed router routes the
+# whole die along the detailed-route stage's guides: in the first run of this stage (c559288), which
+# routed only the changed nets, the router stopped with DRT-1231 on the scan input of an untouched
+# register, its second start routed the whole die again anyway and left 409 markers on the new clock
+# nets after 24 passes, and the first clean-up round met 18,352 violations in its first pass. The ECO
+# stage that follows routes the whole die once more, so markers left here are reported and not cleaned.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $new_names [$inst getName]] >= 0} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
-
-# RESULT
+detailed_placement -max_displacement {80 60}
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+foreach name $new_names {
+  set box [[$block findInst $name] getBBox]
+  dict for {net_name net} [nets_of_cells_near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0.1] { dict set touched $net_name $net }
+}
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/5_3_clock_congestion.rpt
+global_connect
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "$label: [dict size $touched] nets routed again globally, [llength $new_names] new cells, wires of $destroyed nets taken off ([elapsed] s)"
+set markers [detailed_route_retry 5_3_clock $label]
+puts "$label: $markers markers after the route ([elapsed] s)"
 set routed [design_is_routed]
 check_placement -verbose
-lassign [figures] setup2 hold2
-set gate2 [gate_offsets]
-set lane2 [lane_all_offsets]
-show_offsets "after (SS / FF)" $gate2
-lane_show $label "after (SS/FF)" $lane2
-puts [format "$label after: setup %.1f ps, hold %.1f ps, worst gate %.1f ps, worst lane %.1f ps, %d router markers (%d s)" \
-  $setup2 $hold2 [worst_offset $gate2] [worst_offset $lane2] $markers [elapsed]]
+write_db $build/5_3_clock.odb
 if {!$routed} {
   puts "FAIL $label: not every net is routed"
   exit 1
 }
+
+# RESULT ON THE NEW ROUTE'S EXTRACTION
+read_route $build/5_3_clock.odb 5_3_clock_after
+lassign [figures] setup1 hold1
+set gate1 [gate_offsets]
+set lane1 [lane_all_offsets]
+show_offsets "after (SS / FF)" $gate1
+lane_show $label "after (SS/FF)" $lane1
+puts [format "$label after: setup %.1f ps, hold %.1f ps, worst gate %.1f ps, worst lane %.1f ps, %d router markers (%d s)" \
+  $setup1 $hold1 [worst_offset $gate1] [worst_offset $lane1] $markers [elapsed]]
 report_stage 5_3_clock [dict create setup_before $setup0 hold_before $hold0 worst_gate_before [worst_offset $gate0] \
-  worst_gate [worst_offset $gate2] worst_lane_before [worst_offset $lane0] worst_lane [worst_offset $lane2] router_violations $markers]
-write_db $build/5_3_clock.odb
+  worst_gate [worst_offset $gate1] worst_lane_before [worst_offset $lane0] worst_lane [worst_offset $lane1] router_violations $markers]
