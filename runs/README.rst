@@ -75,6 +75,8 @@ top, release run 88a223f              grt         -141.7    -1,177    -123.7 FF 
 top, release run 88a223f              drt         -120.7    -1,235    -138.9 FF  8,262       58,926  valongo_pim/release.rst
 top, release run 88a223f              eco         -402.3    -14,075   -20.2 FF   8,789       64,110  valongo_pim/release.rst
 top, 88a223f route, ECO at 1f263dc    eco         -316.9    -8,923    -46.3 FF   8,764       63,827  valongo_pim/release.rst
+top, release run fb5f97f              grt         -159.8    -792      -67.6 FF   8,280       59,210  valongo_pim/release.rst
+top, release run fb5f97f              drt         -208.5    -850      -71.7 FF   8,280       59,210  valongo_pim/release.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros

@@ -500,3 +500,51 @@ not run a third time).
   56,215), ending at setup -0.9 ps at SS and hold +9.7 ps at FF on its
   estimate.
 
+
+Release run of fb5f97f, with the clock balance stage (c559288)
+---------------------------------------------------------------
+
+The register read's snapshot mend (design review F3, ``acknowledged`` in
+``pim_status``, fb5f97f) changes only the top's RTL, so the same clone was
+brought to fb5f97f at 20:33 on 2026-12-27 and the top started again from
+synthesis; the lane's stamps hash only the lane's inputs, which are
+unchanged, so the lane built and signed off on 04af3d5 stands. The stages
+were run by their make targets; the lane's sign-off run was not repeated.
+
+* Synthesis 33,544 cells (the mended ``pim_status`` adds one flop); the
+  tree on its M6 estimate: register mean 503.2 ps, spread 111.3 ps at SS;
+  tree repair 5,174 hold buffers, setup +4.6 ps and hold +9.8 ps on its
+  estimate. The stages up to the tree repair took 6 minutes.
+* Global route: 26 minutes, no overflow, 22 detours; on its estimate setup
+  -159.8 ps at SS and hold -67.6 ps at FF, 59,210 instances.
+* Detailed route: 42 minutes (the router 37), no router marker; on its extraction setup
+  -208.5 ps at SS (TNS -850 ps; column 3's merged command registers to
+  ``op_row`` of lane 0, the pending item on the command bus), hold
+  -71.7 ps at FF (lane 2 into drain station 2's ``out_data``), register
+  clock mean 590.1 ps, spread 174.7 ps at SS.
+* Clock gates and lanes on that extraction (registers behind each gate
+  against the register mean, SS / FF): the merge FIFO's entry gates -4.5
+  to +25.7 / -3.6 to +14.9 ps and its output gate +19.9 / +13.9 ps, the
+  dispatch FIFO's -12.2 to -21.0 / -12.6 to -16.7 ps and the root
+  station's -3.6 / -1.5 ps, column station 0 +47.5 / +47.1 ps, drain
+  stations 0, 2 and 3 +24.6 to +44.0 ps, the snapshot gate +44.2 /
+  +37.5 ps, the write skid's two gates -26.4 to -57.6 ps; lanes -17.1 to
+  -88.9 ps at SS and +3.2 to -88.8 ps at FF. The pattern is not the
+  88a223f route's (there the output gate was +33.3 / +32.3 ps and the
+  root station +29.6 / +29.2 ps), so the gates' balance is set by each
+  route rather than by the tree's design.
+* Clock balance stage, first run (c559288, started at 21:50 and stopped
+  at 23:23): it planned detours for seven lanes (lane 4,
+  at -17.1 / +3.2 ps, none) and padding changes for 17 gates (26 new
+  cells, 230 nets), predicted within 16.8 ps at both corners for every
+  gate and within 15.3 ps for every lane but lane 5 (24.6 ps). Its detailed route of the changed nets stopped at once with
+  ``DRT-1231`` on the scan input of an untouched merge FIFO register
+  (``u_merge_fifo.g_entry[3].entry_data[503]``, 80 um from any new cell);
+  the second start routed the whole die again (35 minutes) and left 409
+  markers through 24 passes, shorts on M4 between the new clock nets
+  (the detours in the strips, the column 0 gate's new feed) and their
+  neighbours, and the first clean-up round met 18,352 violations in its
+  first pass. The stage was stopped there, before any figure on a new
+  route. 33938fb makes the stage one pass with one detailed route of the
+  whole die along the guides, as the ECO stage routes, and leaves its
+  markers to the ECO stage's own whole-die route.
