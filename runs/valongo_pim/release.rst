@@ -545,6 +545,6 @@ were run by their make targets; the lane's sign-off run was not repeated.
   (the detours in the strips, the column 0 gate's new feed) and their
   neighbours, and the first clean-up round met 18,352 violations in its
   first pass. The stage was stopped there, before any figure on a new
-  route. 33938fb makes the stage one pass with one detailed route of the
+  route. c503361 makes the stage one pass with one detailed route of the
   whole die along the guides, as the ECO stage routes, and leaves its
   markers to the ECO stage's own whole-die route.
