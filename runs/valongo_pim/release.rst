@@ -548,3 +548,35 @@ were run by their make targets; the lane's sign-off run was not repeated.
   route. c503361 makes the stage one pass with one detailed route of the
   whole die along the guides, as the ECO stage routes, and leaves its
   markers to the ECO stage's own whole-die route.
+* Clock balance stage on c503361 (23:24 to 00:03, 39 minutes; the whole
+  die routed along the guides in 36 minutes, no router marker): the same
+  plans (seven lane detours, 17 gates, 26 new cells; largest
+  legalization move 12.3 um). On its own route's extraction:
+
+  ======================================  ===============  ===============
+  figure                                  detailed route   clock stage
+  ======================================  ===============  ===============
+  setup at SS                             -208.5 ps        -155.0 ps
+  setup TNS at SS                         -850.3 ps        -514.7 ps
+  hold at FF (both modes)                 -71.7 ps         -47.2 ps
+  hold TNS at FF                          -22,751 ps       -755 ps
+  hold at SS                              -52.7 ps         -26.9 ps
+  worst gate offset (SS or FF)            57.6 ps          26.1 ps
+  worst lane offset (SS or FF)            88.9 ps          47.1 ps
+  register clock spread at SS             174.7 ps         167.7 ps
+  ======================================  ===============  ===============
+
+  Every merge FIFO gate, the output gate among them, now stands within
+  -9.6 to +12.6 ps at SS and -6.4 to +4.9 ps at FF, the root station at
+  -4.3 / -1.9 ps and the dispatch FIFO at +8.1 to +16.0 / +2.3 to +5.6 ps;
+  the largest gate offsets left are column station 0 (-26.1 ps at SS, the
+  gate moved one tree stage up) and drain stations 2 and 3 (+20.6 and
+  +23.4 ps at SS). The lanes overshot: +13.6 to +47.1 ps at SS and -5.0
+  to +22.3 ps at FF for the six with detours, lane 4 (no detour) -20.0 /
+  +0.8 ps and lane 7 -18.7 / -2.5 ps, against predictions within 15.3 ps
+  (24.6 ps for lane 5), so the detours again took more than the 110 /
+  88 ps that the plans count. The worst setup path is still column 3's
+  merged ``op_row`` register into lane 4 (-155.0 ps), then lane 0
+  (-104.5 ps) and the root station into column station 0 (-73.9 ps); the
+  worst hold path is lane 4 into drain station 0's ``out_valid``
+  (-47.2 ps at FF). The ECO stage started on this database at 00:03.
