@@ -580,3 +580,9 @@ were run by their make targets; the lane's sign-off run was not repeated.
   (-104.5 ps) and the root station into column station 0 (-73.9 ps); the
   worst hold path is lane 4 into drain station 0's ``out_valid``
   (-47.2 ps at FF). The ECO stage started on this database at 00:03.
+* The sign-off command's rtl, structure, crossings and equiv checks were
+  run on this run's synthesis and the clock stage's database, through an
+  untracked copy of the top's configuration whose ``odb`` names
+  ``5_3_clock.odb`` (``--only``, not a sign-off run): all four pass, so
+  the mended ``pim_status`` (the unreset ``acknowledged`` among its
+  registers) meets them ahead of the final database.
