@@ -586,3 +586,16 @@ were run by their make targets; the lane's sign-off run was not repeated.
   ``5_3_clock.odb`` (``--only``, not a sign-off run): all four pass, so
   the mended ``pim_status`` (the unreset ``acknowledged`` among its
   registers) meets them ahead of the final database.
+* ECO stage on the clock stage's database, before its route (its own
+  log): no lane detour (lane 4, at -20.0 / +0.8 ps, none), one register
+  leaf fed across the keep-out moved to a chain of three BUFx4, five gated
+  leaves over the clock slew limit split, no late branch; 3 lane clock,
+  295 hold and 30 setup swaps (setup -87.4 ps, hold -20.4 ps after them);
+  the buffer repair buffered 826 nets for slew (1,070 buffers) and put
+  472 hold buffers on 448 endpoints (4,010 on 1,356 in the 03741dd run
+  on the 88a223f route, which had no clock stage); 1,551 cells added in
+  all (5,186 there), the legalization's largest move 87.2 um. After the
+  legalization, with the changed nets estimated: setup -25.6 ps at SS
+  (TNS -25.6 ps, column 3's merged ``op_row`` register into lane 4) and
+  hold +5.0 ps, against -82.4 ps (TNS -384.7 ps) and +5.0 ps in the
+  03741dd run. Its whole-die route started at 00:16.
