@@ -599,3 +599,25 @@ were run by their make targets; the lane's sign-off run was not repeated.
   (TNS -25.6 ps, column 3's merged ``op_row`` register into lane 4) and
   hold +5.0 ps, against -82.4 ps (TNS -384.7 ps) and +5.0 ps in the
   03741dd run. Its whole-die route started at 00:16.
+* ECO stage result (00:03 to 00:57, 54 minutes; the whole-die route 40
+  minutes, no router marker), on its own extraction: setup -260.8 ps at
+  SS but TNS only -520.5 ps, hold -9.5 ps at FF (TNS -350.2 ps), +0.9 ps
+  in shift mode, +7.1 ps at SS; register clock spread 95.3 ps at SS and
+  70.9 ps at FF (167.7 and 130.1 ps before); 60,767 instances. Two paths
+  fail by more than 21 ps, both from column 3's merged ``op_row[2]``
+  register, into lane 4 (-260.8 ps) and lane 0 (-230.6 ps); then
+  ``rst_n`` into drain station 0's ``out_valid`` (-20.7 ps) and
+  ``out_sample[5]`` into lane 4 (-8.4 ps). On the worst path one stage,
+  from ``wire13716`` (BUFx12f at 226.3, 174.2 um) to ``wire10824``
+  (BUFx16f at 146.6, 279.2 um, on the north strip), drives 64.4 fF and
+  takes 375.6 ps; the net runs from column 3 west along the band to
+  x = 162.6 um, back east to 246.0 um, up to the north strip and down to
+  ``column_0_crossing_7273`` at (83.4, 197.6) um before lane 4 (at the
+  die's south-west corner). Before the route, with the changed nets
+  estimated, this path read -25.6 ps. The same shape of fault set the
+  88a223f run's worst path (one stage of 651 ps round the north strip):
+  a repeater that stands where the die has no rows is legalized far off
+  its net's line, and the route follows it. The lanes came out late, from
+  -4.5 to +56.4 ps at SS and -0.2 to +35.1 ps at FF, which the lane clock
+  stage's padding step is there to take back. The run went on with
+  ``make final.odb`` (second ECO round first) at 00:58.
