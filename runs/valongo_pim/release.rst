@@ -613,11 +613,16 @@ were run by their make targets; the lane's sign-off run was not repeated.
   takes 375.6 ps; the net runs from column 3 west along the band to
   x = 162.6 um, back east to 246.0 um, up to the north strip and down to
   ``column_0_crossing_7273`` at (83.4, 197.6) um before lane 4 (at the
-  die's south-west corner). Before the route, with the changed nets
-  estimated, this path read -25.6 ps. The same shape of fault set the
-  88a223f run's worst path (one stage of 651 ps round the north strip):
-  a repeater that stands where the die has no rows is legalized far off
-  its net's line, and the route follows it. The lanes came out late, from
+  die's south-west corner). Every repeater of that zigzag but
+  ``wire13716``, which the ECO's repair added, already stood in the
+  detailed route's database (read there: ``wire4485`` at x = 162.6 um,
+  ``wire10825`` back at 246.0 um, ``wire10824`` on the north strip), so
+  the buffer tree of this die-spanning net was built before the route;
+  the detailed route's worst path was the same net into lane 0
+  (-208.5 ps). Before the route, with the changed nets estimated, the
+  ECO read this path at -25.6 ps. The 88a223f run's worst path had the
+  same shape (one stage of 651 ps round the north strip). No stage
+  rebuilds a buffer tree that runs off its net's line. The lanes came out late, from
   -4.5 to +56.4 ps at SS and -0.2 to +35.1 ps at FF, which the lane clock
   stage's padding step is there to take back. The run went on with
   ``make final.odb`` (second ECO round first) at 00:58.
