@@ -574,8 +574,11 @@ were run by their make targets; the lane's sign-off run was not repeated.
   +23.4 ps at SS). The lanes overshot: +13.6 to +47.1 ps at SS and -5.0
   to +22.3 ps at FF for the six with detours, lane 4 (no detour) -20.0 /
   +0.8 ps and lane 7 -18.7 / -2.5 ps, against predictions within 15.3 ps
-  (24.6 ps for lane 5), so the detours again took more than the 110 /
-  88 ps that the plans count. The worst setup path is still column 3's
+  (24.6 ps for lane 5). Read from the offsets, with the padding taken
+  out at 19 / 10.6 ps a stage and the register mean's own move (+4.6 /
+  +2.3 ps), the seven detours took 91 to 141 ps at SS (121 ps on
+  average) and 68 to 102 ps at FF (90 ps), as on the 1f263dc route (122 /
+  90 ps), against the 110 / 88 ps that the plans count. The worst setup path is still column 3's
   merged ``op_row`` register into lane 4 (-155.0 ps), then lane 0
   (-104.5 ps) and the root station into column station 0 (-73.9 ps); the
   worst hold path is lane 4 into drain station 0's ``out_valid``
