@@ -620,7 +620,11 @@ were run by their make targets; the lane's sign-off run was not repeated.
   ``wire13716``, which the ECO's repair added, already stood in the
   detailed route's database (read there: ``wire4485`` at x = 162.6 um,
   ``wire10825`` back at 246.0 um, ``wire10824`` on the north strip), so
-  the buffer tree of this die-spanning net was built before the route;
+  the buffer tree of this die-spanning net was built before the route.
+  ``wire4485`` and ``wire4486`` stand in the placement's database
+  already; ``wire10825`` and ``wire10824`` are absent from the tree
+  repair's and present in the global route's, so the global route
+  stage's repair put the north strip repeater there;
   the detailed route's worst path was the same net into lane 0
   (-208.5 ps). Before the route, with the changed nets estimated, the
   ECO read this path at -25.6 ps. The 88a223f run's worst path had the
