@@ -79,6 +79,7 @@ top, release run fb5f97f              grt         -159.8    -792      -67.6 FF  
 top, release run fb5f97f              drt         -208.5    -850      -71.7 FF   8,280       59,210  valongo_pim/release.rst
 top, fb5f97f, clock stage c503361     clock       -155.0    -515      -47.2 FF   8,284       59,218  valongo_pim/release.rst
 top, fb5f97f, ECO after clock stage   eco         -260.8    -521      -9.5 FF    8,438       60,767  valongo_pim/release.rst
+top, fb5f97f, second ECO round        eco hold    -257.1    -508      -9.0 FF    8,438       60,767  valongo_pim/release.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros

@@ -633,3 +633,11 @@ were run by their make targets; the lane's sign-off run was not repeated.
   -4.5 to +56.4 ps at SS and -0.2 to +35.1 ps at FF, which the lane clock
   stage's padding step is there to take back. The run went on with
   ``make final.odb`` (second ECO round first) at 00:58.
+* Second ECO round (``5_3_eco_hold``, 00:58 to 01:52, its whole-die
+  route no router marker): 317 endpoints under 5 ps, 41 buffers on their
+  paths made delay cells; the failing hold endpoints left are lane 5's
+  ``bcast_data`` inputs (-9.5 ps at most before the round), whose paths
+  hold no buffer to swap. On its extraction: setup -257.1 ps at SS (TNS
+  -507.6 ps, the same ``op_row[2]`` net), hold -9.0 ps at FF (TNS
+  -232.0 ps), +0.4 ps in shift mode. The route clean-up and the later
+  stages followed in the clone; none had ended when this was committed.
