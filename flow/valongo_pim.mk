@@ -124,7 +124,7 @@ $(eval $(call valongo_pim_stage,5_3_slew_fix2,slew_round,$(VALONGO_PIM_BUILD)/5_
 # Lane clock branches: LVT, a detour of two BUFx16f for each lane early at either corner, then padding
 # stages on the route's own extraction (runs/valongo_pim/clock.rst, Detour trial), and the trim's setup
 # and hold swaps on the last route.
-$(eval $(call valongo_pim_stage,5_3_lane_clock,lane_clock,$(VALONGO_PIM_BUILD)/5_3_slew_fix2.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_FLOW)/lane_lib.tcl $(VALONGO_PIM_TREE_FILES)))
+$(eval $(call valongo_pim_stage,5_3_lane_clock,lane_clock,$(VALONGO_PIM_BUILD)/5_3_slew_fix2.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_FLOW)/lane_lib.tcl $(VALONGO_PIM_FLOW)/path_lib.tcl $(VALONGO_PIM_TREE_FILES)))
 $(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_lane_clock.odb))
 
 # The final stage writes the database, DEF, netlist, SDC and SPEF together.

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] route_lib.tcl]
 source [file join [file dirname [info script]] trim_lib.tcl]
 source [file join [file dirname [info script]] lane_lib.tcl]
+source [file join [file dirname [info script]] path_lib.tcl]
 
 # LANE CLOCK BRANCHES
 # Check-final wants each lane's clk pin plus the lane's insertion within 20 ps of the top's register
@@ -15,6 +16,9 @@ source [file join [file dirname [info script]] lane_lib.tcl]
 # out or added on the route's own extraction and the changed nets are routed again. A trial of both
 # steps on the 1140d91 build brought every lane within 14 ps at both corners, with setup and hold as
 # before (runs/valongo_pim/clock.rst, Detour trial).
+# The detours' route also carries the direct repeater chains of path_lib.tcl: a path under 50 ps of
+# setup at SS whose run of repeaters is 100 um or more longer than the shortest way round the keep-out
+# gets its own chain along that way, as long as its sink keeps 150 ps of hold.
 set label "Lane clock"
 read_top_corners $build/5_3_slew_fix2.odb
 set_thread_count 12
@@ -42,8 +46,15 @@ lane_branch_lvt
 set lvt [lane_all_offsets]
 lane_show $label "all LVT" $lvt
 set plans [lane_detour_plans $lvt $label]
+# Paths under 50 ps at SS whose repeaters run 100 um or more off the shortest way get a chain of their
+# own (path_lib.tcl), in the same route as the detours. Sinks under 150 ps of hold keep their way.
+set chain_plans [chain_plans 50.0 150.0 100.0 $label]
 global_route -start_incremental -congestion_iterations 10 -allow_congestion
 lassign [lane_add_detours $plans detour $label] touched new_nets new_names
+lassign [chain_build $chain_plans 60.0 $label] chain_touched chain_nets chain_names
+dict for {name net} $chain_touched { dict set touched $name $net }
+set new_nets [concat $new_nets $chain_nets]
+set new_names [concat $new_names $chain_names]
 foreach name $new_nets { dict set touched $name [$block findNet $name] }
 set locked {}
 foreach inst [$block getInsts] {
@@ -197,7 +208,8 @@ dict for {lane pair} $after { set worst [expr {max($worst, abs([lindex $pair 0])
 puts [format "$label after: setup %.1f ps, hold %.1f ps, %d pins over the slew limit, worst lane offset %.1f ps (%d s)" \
   $setup_after $hold_after [dict size $slew_after] $worst [elapsed]]
 report_stage 5_3_lane_clock [dict create setup_before $setup0 hold_before $hold0 setup_routed $setup_routed \
-  hold_routed $hold_routed worst_lane_offset $worst router_violations $violations slew_pins_after [dict size $slew_after]]
+  hold_routed $hold_routed worst_lane_offset $worst router_violations $violations slew_pins_after [dict size $slew_after] \
+  path_chains [llength $chain_plans] chain_cells [llength $chain_names]]
 if {$worst > 20.0 || $violations > 0 || [dict size $slew_after] || $setup_after < 0 || $hold_after < 0} {
   puts [format "OPEN $label: worst lane offset %.1f ps, %d router violations, %d slew pins, setup %.1f ps, hold %.1f ps" \
     $worst $violations [dict size $slew_after] $setup_after $hold_after]
