@@ -118,13 +118,11 @@ $(eval $(call valongo_pim_stage,5_3_slew_split,slew_split,$(VALONGO_PIM_BUILD)/5
 # inputs under 60 ps at SS become LVT; the nets of the split's last router markers are routed again
 # with guides off the keep-out's edge; then a hold trim (runs/valongo_pim/eco.rst).
 $(eval $(call valongo_pim_stage,5_3_slew_fix,slew_fix,$(VALONGO_PIM_BUILD)/5_3_slew_split.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_TREE_FILES)))
-# A second round of the fix's sizes and repeaters on the fix's own route, the keep-out's south band
-# still closed (runs/valongo_pim/eco.rst).
-$(eval $(call valongo_pim_stage,5_3_slew_fix2,slew_round,$(VALONGO_PIM_BUILD)/5_3_slew_fix.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_TREE_FILES)))
-# Lane clock branches: LVT, a detour of two BUFx16f for each lane early at either corner, then padding
+# Lane clock branches: LVT, a detour of two BUFx16f for each lane early at either corner, direct
+# repeater chains for paths and slew pins whose nets run far off their way (path_lib.tcl), then padding
 # stages on the route's own extraction (runs/valongo_pim/clock.rst, Detour trial), and the trim's setup
 # and hold swaps on the last route.
-$(eval $(call valongo_pim_stage,5_3_lane_clock,lane_clock,$(VALONGO_PIM_BUILD)/5_3_slew_fix2.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_FLOW)/lane_lib.tcl $(VALONGO_PIM_FLOW)/path_lib.tcl $(VALONGO_PIM_TREE_FILES)))
+$(eval $(call valongo_pim_stage,5_3_lane_clock,lane_clock,$(VALONGO_PIM_BUILD)/5_3_slew_fix.odb $(VALONGO_PIM_FLOW)/route_lib.tcl $(VALONGO_PIM_FLOW)/trim_lib.tcl $(VALONGO_PIM_FLOW)/lane_lib.tcl $(VALONGO_PIM_FLOW)/path_lib.tcl $(VALONGO_PIM_TREE_FILES)))
 $(eval $(call valongo_pim_stage,5_4_fill,fill,$(VALONGO_PIM_BUILD)/5_3_lane_clock.odb))
 
 # The final stage writes the database, DEF, netlist, SDC and SPEF together.

@@ -18,9 +18,10 @@ source [file join [file dirname [info script]] path_lib.tcl]
 # before (runs/valongo_pim/clock.rst, Detour trial).
 # The detours' route also carries the direct repeater chains of path_lib.tcl: a path under 50 ps of
 # setup at SS whose run of repeaters is 100 um or more longer than the shortest way round the keep-out
-# gets its own chain along that way, as long as its sink keeps 150 ps of hold.
+# gets its own chain along that way, as long as its sink keeps 150 ps of hold, and so does a pin over
+# the slew limit far from its driver. The stage starts from the slew fix's database.
 set label "Lane clock"
-read_top_corners $build/5_3_slew_fix2.odb
+read_top_corners $build/5_3_slew_fix.odb
 set_thread_count 12
 set_top_rc
 set db [ord::get_db]
@@ -31,7 +32,7 @@ file mkdir $report_dir $build/logs
 set_routing_layers -signal M2-M7 -clock M4-M7
 set start [clock seconds]
 proc elapsed {} { return [expr {[clock seconds] - $::start}] }
-extract_apart $build/5_3_slew_fix2.odb $build/5_3_lane_clock_before.spef 5_3_lane_clock_before $label
+extract_apart $build/5_3_slew_fix.odb $build/5_3_lane_clock_before.spef 5_3_lane_clock_before $label
 read_spef -corner slow $build/5_3_lane_clock_before.spef
 read_spef -corner fast $build/5_3_lane_clock_before.spef
 read_constraints_after_tree none
@@ -49,6 +50,9 @@ set plans [lane_detour_plans $lvt $label]
 # Paths under 50 ps at SS whose repeaters run 100 um or more off the shortest way get a chain of their
 # own (path_lib.tcl), in the same route as the detours. Sinks under 150 ps of hold keep their way.
 set chain_plans [chain_plans 50.0 150.0 100.0 $label]
+# Pins still over the slew limit 30 um or more from their driver get a chain too, where they keep 30 ps
+# of hold: on the fb5f97f run the slew fix left four, 39 to 180 um from their drivers, 0.3 to 22.1 ps over.
+set chain_plans [concat $chain_plans [chain_slew_plans $chain_plans 30.0 30.0 $label]]
 global_route -start_incremental -congestion_iterations 10 -allow_congestion
 lassign [lane_add_detours $plans detour $label] touched new_nets new_names
 lassign [chain_build $chain_plans 60.0 $label] chain_touched chain_nets chain_names

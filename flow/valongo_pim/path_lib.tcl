@@ -70,14 +70,14 @@ proc chain_inside {x y boxes {bloat 0.0}} {
 }
 
 # The shortest way from one point to another on a grid of pitch um, round the keep-out (bloated by
-# 3 um), with a small cost over lanes and for each bend, as a list of points in um from start to end.
+# 3 um), with a cost over lanes (where no repeater can stand) and for each bend, as a list of points in um from start to end.
 proc chain_way {from to pitch} {
   lassign [chain_floor] lanes keepouts die
   lassign $die dx0 dy0 dx1 dy1
   set nx [expr {int(($dx1 - $dx0) / $pitch) + 1}]
   set ny [expr {int(($dy1 - $dy0) / $pitch) + 1}]
   set cost_free 5
-  set cost_lane 6
+  set cost_lane 8
   set cost_bend 10
   lassign $from fx fy
   lassign $to tx ty
@@ -90,7 +90,7 @@ proc chain_way {from to pitch} {
       set x [expr {$i * $pitch}]
       set y [expr {$j * $pitch}]
       if {[chain_inside $x $y $keepouts 3.0]} { set blocked($i,$j) 1; continue }
-      set step_cost($i,$j) [expr {[chain_inside $x $y $lanes] ? $cost_lane : $cost_free}]
+      set step_cost($i,$j) [expr {[chain_inside $x $y $lanes 1.0] ? $cost_lane : $cost_free}]
     }
   }
   foreach point [list $start $goal] {
@@ -388,4 +388,51 @@ proc chain_build {plans step label} {
     if {$net ne "NULL"} { dict set touched $name $net }
   }
   return [list $touched $new_nets $new_names]
+}
+
+# Plans for the pins over their slew limit at SS or FF (either mode) whose net runs min_length um or more
+# from its driver to the pin: a chain from the driver to that pin alone, where the pin keeps min_hold ps
+# of hold. Pins that a setup plan already takes are left to it.
+proc chain_slew_plans {setup_plans min_length min_hold label} {
+  set taken {}
+  foreach plan $setup_plans { set taken [concat $taken [lindex $plan 1]] }
+  set candidates {}
+  dict for {pin slack} [slew_over $label] {
+    if {[lsearch -exact $taken $pin] >= 0} continue
+    set net [sta_net $pin]
+    if {$net eq ""} {
+      puts "FAIL $label: slew report pin $pin not found"
+      exit 1
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      puts "$label slew chain: $pin kept, its net has [llength $drivers] drivers"
+      continue
+    }
+    lappend candidates [list $pin $slack [get_full_name $drivers]]
+  }
+  set plans {}
+  foreach candidate $candidates {
+    lassign $candidate pin slack root
+    set from [chain_pin_xy $root]
+    set to [chain_pin_xy $pin]
+    if {$from eq "" || $to eq ""} {
+      puts "FAIL $label: no place for $root or $pin in the database"
+      exit 1
+    }
+    set distance [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    set hold 1e9
+    set sta [sta_pin $pin]
+    foreach key {slack_min_rise slack_min_fall} {
+      set value [get_property $sta $key]
+      if {[string is double -strict $value]} { set hold [expr {min($hold, $value)}] }
+    }
+    set verdict kept
+    if {$distance >= $min_length && $hold >= $min_hold} {
+      set verdict chain
+      lappend plans [list $root [list $pin]]
+    }
+    puts [format "$label slew chain: %s from %s, %.1f ps over, %.0f um, hold %.1f ps: %s" $pin $root [expr {-$slack}] $distance $hold $verdict]
+  }
+  return $plans
 }
