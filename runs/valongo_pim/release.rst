@@ -639,5 +639,62 @@ were run by their make targets; the lane's sign-off run was not repeated.
   ``bcast_data`` inputs (-9.5 ps at most before the round), whose paths
   hold no buffer to swap. On its extraction: setup -257.1 ps at SS (TNS
   -507.6 ps, the same ``op_row[2]`` net), hold -9.0 ps at FF (TNS
-  -232.0 ps), +0.4 ps in shift mode. The route clean-up and the later
-  stages followed in the clone; none had ended when this was committed.
+  -232.0 ps), +0.4 ps in shift mode.
+* Route clean-up (01:52 to 01:53): no router marker to clean.
+* Threshold-voltage trim (to 01:55; no wire changed): 140 drivers of
+  pins over the slew limit made LVT (247 pins over at SS or FF before, 99
+  after), 15 setup cells LVT and 160 hold cells RVT: setup -257.1 ps at
+  SS (the same ``op_row[2]`` net), hold -6.2 ps at FF (TNS -17.2 ps),
+  +0.4 ps in shift mode.
+* Slew split (01:56 to 02:40, its route no router marker): repeaters on
+  68 nets along their own routes, 393 nets routed again: setup -54.6 ps
+  at SS (TNS -95.7 ps; ``op_row[2]`` into lane 4, then ``rst_n`` into
+  drain station 0's ``out_valid`` at -21.3 ps and ``op_row[2]`` into
+  lane 0 at -10.5 ps), hold -3.8 ps at FF, -2.5 ps in shift mode, 71 pins
+  over the slew limit. The long ``op_row[2]`` stage was mostly a slew and
+  wire problem that repeaters along the route take back.
+* Slew fix (02:40 to 03:32, its route no router marker): 33 drivers of
+  slew pins and 6 cells on lane input paths made LVT, 3 cells resized, 7
+  nets split, 1,025 nets routed again; 14 more LVT swaps and 20 RVT
+  swaps and 101 hold delay cells on its own extraction: setup -45.2 ps at
+  SS (TNS -95.8 ps; ``op_row[2]`` into lane 4, ``rst_n`` into drain
+  station 0 at -26.9 ps, ``op_row[1]`` into lane 4 at -11.9 ps,
+  ``op_row[2]`` into lane 0 at -11.8 ps), hold -0.8 ps at FF (TNS
+  -0.9 ps), +5.1 ps in shift mode, 4 pins over the slew limit; lanes
+  -5.0 to +46.6 ps at SS and -5.0 to +29.8 ps at FF. Its second round was
+  stopped by the end of the session at 03:33, in its route, and started
+  again from the slew fix's database at 03:49.
+* Slew round (``5_3_slew_fix2``, 03:49 to 05:36, stopped): two scan flops
+  one size up, two nets split, 49 nets and 25 widened M6 and M7 guides
+  to route again. Its route stopped at once on ``DRT-1231`` at
+  ``u_merge_fifo.g_entry[7].entry_data[71]``; the retry routed 218 nets
+  round that cell again, and the route then kept 181 markers from its
+  fourth pass to its 24th (109 shorts, 51 end-of-line keep-outs, 11
+  spacing and 10 other cut and end-of-line rules: 72 in the band's east
+  end (x from 280 um), 53 on the north strip's east half, 29 south of the
+  keep-out and 27 elsewhere, among them 11 shorts between two nets along
+  the gap west of lane 5 on M3). Two clean-ups (the marker nets, then every net within 2 um)
+  ended with the same 181. The stage was stopped in its third clean-up:
+  a rerun repeats the same route, and the markers would have fallen to
+  the later stages' routes. 77396ca takes the slew round out of the flow
+  and starts the lane clock stage from the slew fix's database; the four
+  pins the round was for (0.3 to 22.1 ps over the limit, 39 to 180 um
+  from their drivers) get chains of their own in the lane clock stage.
+* Read on the slew fix's extraction (an analysis session, not a stage):
+  the worst path runs from column 3's ``op_row[2]`` register at the
+  band's east end through ten repeaters and about 830 um of wire, west
+  along the band, back east, up through the gap between lanes 2 and 3,
+  west along the north strip and down the gap between lanes 0 and 1. The
+  keep-out closes M1 to M7 across the whole band between lanes 1 and 5,
+  but a lane's abstract closes only M1 to M5, so a way round the
+  keep-out's south edge over lane 5 on M6 and M7 is about 280 um. Its
+  hold slack at FF is 450.6 ps. Of the other paths under 50 ps at SS,
+  ``op_row[1]`` into lanes 4 and 0, four branches of ``rst_n`` (drain
+  station 0's ``out_valid`` among them) and seven of column station 0's
+  ``in_data`` bits have the same shape (runs of 273 to 897 um against
+  ways of 71 to 354 um).
+  fd48c34 gives the lane clock stage, whose detour route comes next
+  after the second slew round, a step that builds each such path a chain
+  of its own along the shortest way (``path_lib.tcl``); a trial on the
+  slew fix's database, without a route, planned 13 chains of 3 to 7
+  BUFx12f and removed 44 repeaters that were left without a load.
