@@ -53,6 +53,7 @@ set chain_plans [chain_plans 50.0 150.0 100.0 $label]
 # Pins still over the slew limit 30 um or more from their driver get a chain too, where they keep 30 ps
 # of hold: on the fb5f97f run the slew fix left four, 39 to 180 um from their drivers, 0.3 to 22.1 ps over.
 set chain_plans [concat $chain_plans [chain_slew_plans $chain_plans 30.0 30.0 $label]]
+set band [keepout_band_close $label]
 global_route -start_incremental -congestion_iterations 10 -allow_congestion
 lassign [lane_add_detours $plans detour $label] touched new_nets new_names
 lassign [chain_build $chain_plans 60.0 $label] chain_touched chain_nets chain_names
@@ -83,6 +84,7 @@ global_connect
 puts "$label: [dict size $touched] nets to route again ([elapsed] s)"
 set markers_first [detailed_route_retry 5_3_lane_clock $label]
 lassign [clean_markers 5_3_lane_clock $label] markers history
+keepout_band_open $band
 puts "$label: $markers_first markers after the route, [llength $markers] after clean-up ([elapsed] s)"
 write_db $build/5_3_lane_clock_route.odb
 extract_apart $build/5_3_lane_clock_route.odb $build/5_3_lane_clock_route.spef 5_3_lane_clock_route $label
@@ -109,6 +111,7 @@ dict for {lane pair} $before {
   if {$best != 0} { dict set changes $lane $best }
   puts [format "$label %s: %+d stages, predicted worst %.1f ps" $lane [expr {-$best}] $best_worst]
 }
+set band [keepout_band_close $label]
 global_route -start_incremental -congestion_iterations 10 -allow_congestion
 set touched [dict create]
 set new_names {}
@@ -180,6 +183,7 @@ global_connect
 puts "$label: [dict size $touched] nets to route again ([elapsed] s)"
 set markers_padding [detailed_route_retry 5_3_lane_clock_padding $label]
 lassign [clean_markers 5_3_lane_clock_padding $label] markers history
+keepout_band_open $band
 set violations [llength $markers]
 puts "$label: $markers_padding markers after the padding route, [llength $markers] after clean-up ([elapsed] s)"
 set routed [design_is_routed]

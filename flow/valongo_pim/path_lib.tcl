@@ -436,3 +436,56 @@ proc chain_slew_plans {setup_plans min_length min_hold label} {
   }
   return $plans
 }
+
+# THE KEEP-OUT'S SOUTH BAND
+# The slew fix routes with a band half a gcell deep along the keep-out's south edge closed on M5 to M7
+# for both routers (slew_fix.tcl, step 5), since the router ran M6 and M7 wires into the part of that
+# gcell row outside the keep-out with their ends within spacing of it. On the lane clock stage of
+# fd48c34 a chain's net took that row on M7 and kept a spacing marker against the keep-out through the
+# route and a clean-up, so the lane clock stage closes the same band while it routes. Returns the
+# temporary obstructions, which keepout_band_open takes off again.
+proc keepout_band_close {label} {
+  set block [ord::get_db_block]
+  set step 0
+  set seen 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach side [list [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}]] {
+        if {$step == 0 || $side < $step} { set step $side }
+      }
+    }
+    if {$step > 0 && [incr seen] > 2000} break
+  }
+  if {$step == 0} {
+    puts "FAIL $label: the database holds no global-route guides"
+    exit 1
+  }
+  set keepout ""
+  set largest 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M7"} continue
+    set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    if {$area > $largest} {
+      set largest $area
+      set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$keepout eq ""} {
+    puts "FAIL $label: no keep-out obstruction on M7"
+    exit 1
+  }
+  lassign $keepout kx0 ky0 kx1 ky1
+  set depth [expr {$step / 2}]
+  set temporary {}
+  foreach name {M5 M6 M7} {
+    lappend temporary [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $kx0 [expr {$ky0 - $depth}] $kx1 $ky0]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "$label: keep-out south band closed on M5 to M7, %.3f um deep" [expr {$depth / double($dbu)}]]
+  return $temporary
+}
+proc keepout_band_open {temporary} {
+  foreach obstruction $temporary { odb::dbObstruction_destroy $obstruction }
+}
