@@ -80,6 +80,9 @@ top, release run fb5f97f              drt         -208.5    -850      -71.7 FF  
 top, fb5f97f, clock stage c503361     clock       -155.0    -515      -47.2 FF   8,284       59,218  valongo_pim/release.rst
 top, fb5f97f, ECO after clock stage   eco         -260.8    -521      -9.5 FF    8,438       60,767  valongo_pim/release.rst
 top, fb5f97f, second ECO round        eco hold    -257.1    -508      -9.0 FF    8,438       60,767  valongo_pim/release.rst
+top, fb5f97f, threshold-voltage trim  vt trim     -257.1    -520      -6.2 FF    8,438       60,767  valongo_pim/release.rst
+top, fb5f97f, slew split              slew split  -54.6     -96       -3.8 FF    8,453       60,835  valongo_pim/release.rst
+top, fb5f97f, slew fix                slew fix    -45.2     -96       -0.8 FF    8,466       60,943  valongo_pim/release.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros

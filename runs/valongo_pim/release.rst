@@ -698,3 +698,18 @@ were run by their make targets; the lane's sign-off run was not repeated.
   of its own along the shortest way (``path_lib.tcl``); a trial on the
   slew fix's database, without a route, planned 13 chains of 3 to 7
   BUFx12f and removed 44 repeaters that were left without a load.
+* Lane clock stage on 77396ca (05:42 to 06:40, stopped by an error): the
+  lanes' branches made LVT (lanes 4 and 7 then -18.6 and -16.8 ps at SS,
+  so no lane more than 20 ps early and no detour); 17 chains planned and
+  built (13 for setup paths under 50 ps, among them ``op_row[2]`` into
+  lane 4 at -66.1 ps after the branch swaps, and 4 for the slew pins; 85
+  BUFx12f, 44 repeaters left without a load removed), 765 nets routed
+  again. The route (24 minutes) left one marker: M7 spacing between a
+  chain's net (``path_chain7_3_net``, south of the keep-out) and the
+  keep-out's south edge, in the band that the slew fix closes for its
+  route. A clean-up route left it (two markers at the same place), and
+  the detailed router then stopped the stage in its post-processing with
+  ``ODB-0269`` (unable to open the reports folder to write markers), an
+  error that the stage's retry did not catch. 707e9e2 closes the same
+  band while the lane clock stage routes; the stage was started again on
+  it at 06:55.
