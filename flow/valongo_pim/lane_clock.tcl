@@ -111,6 +111,9 @@ dict for {lane pair} $before {
   if {$best != 0} { dict set changes $lane $best }
   puts [format "$label %s: %+d stages, predicted worst %.1f ps" $lane [expr {-$best}] $best_worst]
 }
+# Paths still under 15 ps at SS get a buffer after their stage with the most wire (path_lib.tcl),
+# where that wire takes 15 ps or more and the endpoint keeps 30 ps of hold.
+set setup_plans [setup_buffer_plans 15.0 15.0 30.0 $label]
 set band [keepout_band_close $label]
 global_route -start_incremental -congestion_iterations 10 -allow_congestion
 set touched [dict create]
@@ -127,8 +130,42 @@ dict for {lane n} $changes {
   set last [lindex $last 1]
   set padding [lmap entry [lsort -integer -index 0 $padding] {lindex $entry 1}]
   if {$n > 0} {
-    if {$n > [llength $padding]} { puts "FAIL $label: $lane has [llength $padding] stages, $n to take out"; exit 1 }
+    set short [expr {$n - [llength $padding]}]
+    if {$short > 0} {
+      # Fewer padding stages than the lane needs out: all come out, and the lane's detour (the clock
+      # stage's or this stage's) is shortened for the rest, at 0.79 / 0.64 ps an um at SS / FF (the
+      # detours' measured 121 / 90 ps for 110 um out and back, less two BUFx16f of 17 / 10 ps).
+      lassign [dict get $before $lane] oss off
+      set oss [expr {$oss - 19.0 * [llength $padding]}]
+      set off [expr {$off - 10.6 * [llength $padding]}]
+      set back ""
+      set out ""
+      foreach inst [$block getInsts] {
+        if {[regexp "^clk_lane${index}_.*_back\$" [$inst getName]]} { set back $inst }
+        if {[regexp "^clk_lane${index}_.*_out\$" [$inst getName]]} { set out $inst }
+      }
+      if {$back eq "" || $out eq ""} {
+        puts "FAIL $label: $lane has [llength $padding] stages, $n to take out, and no detour to shorten"
+        exit 1
+      }
+      set best_d 0
+      set best_worst [expr {max(abs($oss), abs($off))}]
+      for {set d 2} {$d <= 100} {incr d 2} {
+        set worst [expr {max(abs($oss - 0.79 * $d), abs($off - 0.64 * $d))}]
+        if {$worst < $best_worst} { set best_d $d; set best_worst $worst }
+      }
+      set bx [[$back getBBox] xMin]
+      set ox [[$out getBBox] xMin]
+      set step [expr {round($best_d * $dbu) * ($bx > $ox ? -1 : 1)}]
+      $back setLocation [expr {$bx + $step}] [[$back getBBox] yMin]
+      lappend new_names [$back getName]
+      foreach term {A Y} { set net [[$back findITerm $term] getNet]; dict set touched [$net getName] $net }
+      puts [format "$label %s: %d padding stages to take out, %d there; detour %s shortened by %d um, predicted worst %.1f ps" \
+        $lane $n [llength $padding] [$back getName] $best_d $best_worst]
+      set n [llength $padding]
+    }
     foreach inst [lrange $padding end-[expr {$n - 1}] end] {
+      if {$n == 0} break
       set in_net [[$inst findITerm A] getNet]
       set out_net [[$inst findITerm Y] getNet]
       foreach iterm [$out_net getITerms] {
@@ -161,6 +198,9 @@ dict for {lane n} $changes {
     }
   }
 }
+lassign [setup_buffer_build $setup_plans $label] setup_touched setup_names
+dict for {name net} $setup_touched { dict set touched $name $net }
+set new_names [concat $new_names $setup_names]
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $new_names [$inst getName]] >= 0} continue
@@ -217,7 +257,7 @@ puts [format "$label after: setup %.1f ps, hold %.1f ps, %d pins over the slew l
   $setup_after $hold_after [dict size $slew_after] $worst [elapsed]]
 report_stage 5_3_lane_clock [dict create setup_before $setup0 hold_before $hold0 setup_routed $setup_routed \
   hold_routed $hold_routed worst_lane_offset $worst router_violations $violations slew_pins_after [dict size $slew_after] \
-  path_chains [llength $chain_plans] chain_cells [llength $chain_names]]
+  path_chains [llength $chain_plans] chain_cells [llength $chain_names] setup_buffers [llength $setup_names]]
 if {$worst > 20.0 || $violations > 0 || [dict size $slew_after] || $setup_after < 0 || $hold_after < 0} {
   puts [format "OPEN $label: worst lane offset %.1f ps, %d router violations, %d slew pins, setup %.1f ps, hold %.1f ps" \
     $worst $violations [dict size $slew_after] $setup_after $hold_after]

@@ -489,3 +489,106 @@ proc keepout_band_close {label} {
 proc keepout_band_open {temporary} {
   foreach obstruction $temporary { odb::dbObstruction_destroy $obstruction }
 }
+
+# SETUP BUFFERS
+# After the lane clock stage's first route on the fb5f97f run, the last setup miss was rst_n into the
+# wr_valid output (-10.0 ps at SS), a path between two ports with 261 ps between their external delays:
+# the rst_n input buffer had taken four chain taps, and the NOR2x2 before the output buffer drove
+# 19.6 fF of wire with a 141 ps slew and 38.1 ps of wire delay. Every cell on it is LVT already, so the
+# trim cannot help. Each path under margin ps at SS gets a BUFx12f (LVT) beside the driver of its stage
+# with the most wire delay, which takes over that net's loads, where that wire delay is at least
+# min_wire ps and the endpoint keeps min_hold ps of hold. Plans are a dict of driver pin -> endpoint.
+proc setup_buffer_plans {margin min_wire min_hold label} {
+  set stages {}
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 50 -endpoint_path_count 1] {
+    set points {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      lappend points [list [get_full_name $pin] [get_property $pin direction] [get_property $point arrival] \
+        [expr {[llength [get_cells -quiet -of_objects $pin]] == 1}]]
+    }
+    set best ""
+    for {set k 0} {$k + 1 < [llength $points]} {incr k} {
+      lassign [lindex $points $k] out_name out_dir out_arrival out_is_cell
+      lassign [lindex $points [expr {$k + 1}]] in_name in_dir in_arrival
+      if {$out_dir ne "output" || !$out_is_cell || $in_dir ne "input"} continue
+      set wire [expr {$in_arrival - $out_arrival}]
+      if {$best eq "" || $wire > [lindex $best 2]} { set best [list $out_name $in_name $wire] }
+    }
+    lappend stages [list [lindex [lindex $points end] 0] [get_property $path slack] {*}$best]
+  }
+  # Hold is read only once every path has been read: the timer's update for it frees the paths.
+  set plans [dict create]
+  foreach stage $stages {
+    lassign $stage endpoint slack driver load wire
+    if {$driver eq ""} {
+      puts "$label setup buffer: $endpoint ($slack ps) kept, no stage with a cell driver"
+      continue
+    }
+    set pin [sta_pin $endpoint]
+    if {[llength $pin] != 1} { set pin [get_ports -quiet [plain $endpoint]] }
+    if {[llength $pin] != 1} {
+      puts "FAIL $label: the timer finds no pin or port $endpoint"
+      exit 1
+    }
+    set hold 1e9
+    foreach key {slack_min_rise slack_min_fall} {
+      set value [get_property $pin $key]
+      if {[string is double -strict $value]} { set hold [expr {min($hold, $value)}] }
+    }
+    set verdict kept
+    if {$wire >= $min_wire && $hold >= $min_hold && ![dict exists $plans $driver]} {
+      set verdict buffer
+      dict set plans $driver $endpoint
+    }
+    puts [format "$label setup buffer: %s, %.1f ps, most wire from %s to %s (%.1f ps), hold %.1f ps: %s" \
+      $endpoint $slack $driver $load $wire $hold $verdict]
+  }
+  return $plans
+}
+
+# Builds the plans inside an incremental window that the caller has opened; the cells are named
+# setup_buffer<k>. Returns the nets that changed (a dict of name to net) and the new cells' names.
+proc setup_buffer_build {plans label} {
+  set block [ord::get_db_block]
+  set buf [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set touched [dict create]
+  set new_names {}
+  set k 0
+  dict for {driver endpoint} $plans {
+    set iterm [chain_db_pin $driver]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "FAIL $label: no net at $driver"
+      exit 1
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      puts "$label setup buffer: $driver drives a port, left as it is"
+      continue
+    }
+    set inst [odb::dbInst_create $block $buf setup_buffer$k]
+    set new_net [odb::dbNet_create $block setup_buffer${k}_net]
+    if {$inst eq "NULL" || $new_net eq "NULL"} {
+      puts "FAIL $label: cell setup_buffer$k could not be created (a name in use?)"
+      exit 1
+    }
+    set box [[$iterm getInst] getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    set moved 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      $load disconnect
+      $load connect $new_net
+      incr moved
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+    dict set touched [$net getName] $net
+    dict set touched [$new_net getName] $new_net
+    lappend new_names [$inst getName]
+    puts "$label setup buffer: setup_buffer$k after $driver takes its $moved loads (for $endpoint)"
+    incr k
+  }
+  return [list $touched $new_names]
+}
