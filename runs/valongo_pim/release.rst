@@ -713,3 +713,23 @@ were run by their make targets; the lane's sign-off run was not repeated.
   error that the stage's retry did not catch. 707e9e2 closes the same
   band while the lane clock stage routes; the stage was started again on
   it at 06:55.
+* Lane clock stage on 707e9e2 (06:55 to 07:31, stopped by its own check):
+  the same plans and chains; with the band closed its route (30 minutes)
+  left no router marker. On that route's extraction: setup -10.0 ps at
+  SS, hold -0.3 ps; lanes +27.5, +46.7, +35.8, +14.4, -19.1, +20.2,
+  +18.8 and -18.5 ps at SS (lanes 0 to 7) and -5.1 to +29.5 ps at FF. The
+  chains took the ``op_row`` paths into lanes 0 and 4 and the ``rst_n``
+  path into drain station 0 off the list of the worst; the worst path
+  left is ``rst_n`` into the ``wr_valid`` output (-10.0 ps; +11.2 ps
+  before), a path between two ports with 261 ps between their external
+  delays, on which the ``rst_n`` input buffer (BUFx4f) now drives the
+  four ``rst_n`` chains as well (34.3 ps, from 24.3 ps) and a NOR2x2 drives
+  19.6 fF of wire to the output buffer (141 ps slew, 38.1 ps of wire),
+  every cell LVT already. The padding step then stopped the stage: lane 5
+  (+20.2 / +29.5 ps) needed two stages out and had none, the clock
+  stage's detour having taken its padding. e3ba411 shortens a lane's
+  detour where its padding runs out and puts a buffer after the stage
+  with the most wire on each path under 15 ps, both in the padding
+  route; a trial of that step on the route's database planned lane 5's
+  detour 34 um shorter (predicted 7.7 ps) and a buffer after the NOR2x2.
+  The stage was started again on e3ba411 at 07:37.
