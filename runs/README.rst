@@ -83,6 +83,7 @@ top, fb5f97f, second ECO round        eco hold    -257.1    -508      -9.0 FF   
 top, fb5f97f, threshold-voltage trim  vt trim     -257.1    -520      -6.2 FF    8,438       60,767  valongo_pim/release.rst
 top, fb5f97f, slew split              slew split  -54.6     -96       -3.8 FF    8,453       60,835  valongo_pim/release.rst
 top, fb5f97f, slew fix                slew fix    -45.2     -96       -0.8 FF    8,466       60,943  valongo_pim/release.rst
+top, fb5f97f, lane clock e3ba411      lane clock  -3.2      -3        +4.4 FF    8,476       60,981  valongo_pim/release.rst
 ====================================  ==========  ========  ========  =========  ==========  ======  ============================
 
 Cells are the placed instance count for the lane (taps, buffers and macros

@@ -733,3 +733,28 @@ were run by their make targets; the lane's sign-off run was not repeated.
   route; a trial of that step on the route's database planned lane 5's
   detour 34 um shorter (predicted 7.7 ps) and a buffer after the NOR2x2.
   The stage was started again on e3ba411 at 07:37.
+* Lane clock stage on e3ba411 (07:37 to 08:34, 0 router markers after
+  both routes): the detour route as on 707e9e2 (setup -10.0 ps, hold
+  -0.3 ps); the padding step took one or two stages out of lanes 0, 1, 2
+  and 6, added one to lanes 4 and 7, shortened lane 5's detour by 34 um
+  (lane 5 had no padding left) and put a BUFx12f after the NOR2x2
+  on the ``wr_valid`` path (``cmd_ready``, at +9.9 ps, has no stage with
+  15 ps of wire and kept its way); 23 nets routed again. On the padding
+  route's extraction, after the trim (no cell to swap): setup -3.2 ps at
+  SS (TNS -3.2 ps), hold +4.4 ps at FF, +5.1 ps in shift mode, +29.4 ps
+  at SS; lanes -17.4 to +14.5 ps at SS and -10.4 to +13.7 ps at FF (lane
+  5 -17.4 / -0.9 ps against a predicted 7.7 ps: the 34 um took 37.6 /
+  30.4 ps against the 26.9 / 21.8 ps of the step's model); register clock spread
+  93.1 ps at SS; 60,981 instances, 85 chain repeaters and one setup
+  buffer among them; two pins over the slew limit (``_44320_/A`` 3.8 ps
+  and ``_44375_/A`` 3.3 ps over at SS). The one failing path is still
+  ``rst_n`` into ``wr_valid``: the buffer took 7 ps back, but it stands
+  beside the NOR2x2 and so drives the same wire (the output buffer's
+  stage 70.8 ps), and the ``rst_n`` input buffer still drives the four
+  chains' first repeaters (34.3 ps). Fill and the final stage followed
+  (to 08:36; the final stage's own reading is the same). The next mends
+  are a repeater midway on that wire and one shared first repeater for
+  chains of one root; neither has run. ``make signoff`` was started on
+  this build at 08:51, knowing that slack (-3.2 ps) and electrical (two
+  pins) fail, for the other checks' figures; it had not ended when this
+  was committed.
