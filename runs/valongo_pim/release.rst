@@ -758,3 +758,11 @@ were run by their make targets; the lane's sign-off run was not repeated.
   this build at 08:51, knowing that slack (-3.2 ps) and electrical (two
   pins) fail, for the other checks' figures; it had not ended when this
   was committed.
+
+.. image:: valongo_pim_routed_fb5f97f.png
+   :width: 480
+
+The final database of this run (e3ba411 flow, fb5f97f RTL), drawn by
+``flow/valongo_pim/image.tcl`` with ``PICTURE_STAGE=final``: lanes in
+grey, the keep-out in red, flops blue and other cells green; the chains'
+repeaters stand in the gaps between lanes and south of the keep-out.
