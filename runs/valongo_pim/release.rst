@@ -764,5 +764,4 @@ were run by their make targets; the lane's sign-off run was not repeated.
 
 The final database of this run (e3ba411 flow, fb5f97f RTL), drawn by
 ``flow/valongo_pim/image.tcl`` with ``PICTURE_STAGE=final``: lanes in
-grey, the keep-out in red, flops blue and other cells green; the chains'
-repeaters stand in the gaps between lanes and south of the keep-out.
+grey, the keep-out in red, flops blue and other cells green.
