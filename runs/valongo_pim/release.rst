@@ -752,12 +752,23 @@ were run by their make targets; the lane's sign-off run was not repeated.
   beside the NOR2x2 and so drives the same wire (the output buffer's
   stage 70.8 ps), and the ``rst_n`` input buffer still drives the four
   chains' first repeaters (34.3 ps). Fill and the final stage followed
-  (to 08:36; the final stage's own reading is the same). The next mends
-  are a repeater midway on that wire and one shared first repeater for
-  chains of one root; neither has run. ``make signoff`` was started on
-  this build at 08:51, knowing that slack (-3.2 ps) and electrical (two
-  pins) fail, for the other checks' figures; it had not ended when this
-  was committed.
+  (to 08:36; the final stage's own reading is the same).
+* ``make signoff`` on this build (started at 08:51, SIGNOFF_CORES=12,
+  knowing that slack and electrical would fail): the lane SIGNOFF PASS
+  (28 checks). The top's sign-off run had reported 26 checks (and three
+  not applicable) when this was committed, drc still running: lock, size, design, structure,
+  bench, equiv, crossings, coverage, gatesim, grid, placement, rtl,
+  power, macros, parasitics, corners, mutants, lvs (7 of 7), ir,
+  constrained, exceptions, sdc and routing (6 of 6) pass; three fail:
+  slack (``output_setup/func/SS``: -3.2 ps, ``rst_n`` to ``wr_valid``,
+  1 of 557 endpoints), electrical (the two slew pins, 323.8 and 323.3 ps
+  against 320 ps at SS) and clocks (``u_sequencer.illegal_cmd``'s clock
+  pin: slew 82.3 ps at TT against 60 ps, and 61.7 ps of port skew
+  against 55.6 ps, its clock 61.7 ps before the port registers' mean).
+  The last was not seen by any stage's own report, which reads neither
+  clock slew at TT nor port skew; it is the next thing to read, with the
+  mends above (a repeater midway on the ``wr_valid`` wire, one shared
+  first repeater for chains of one root), none of which has run.
 
 .. image:: valongo_pim_routed_fb5f97f.png
    :width: 480
