@@ -53,6 +53,16 @@ REG_COUNTER_CLEAR = 0x00C
 
 NONE16 = 0xFFFF
 
+# Bits of the 64-bit cmd_data word that each command leaves unused (Valongo-PIM interface, Commands):
+# the decode must ignore them.
+WORD_MASK = (1 << 64) - 1
+UNUSED_BITS = {
+    pim_model.OP_LOAD: WORD_MASK & ~0x00FFFF0F,     # fields [15:8] and [23:16]
+    pim_model.OP_RUN: WORD_MASK & ~0x013F0F0F,      # fields [11:8], [21:16] and [24]
+    pim_model.OP_ACT: WORD_MASK & ~0xF,
+    pim_model.OP_DRAIN: WORD_MASK & ~0xF,
+}
+
 
 def bf16(rng, special=0.0):
     """A BF16 value of moderate range, with an occasional special value."""
@@ -125,26 +135,36 @@ class Case:
         self.step(STEP_CMD, flags, owed, len(drained), wait_index, word)
         return legal
 
-    def load(self, first=0, beats=256, wait=False):
-        word = pim_model.OP_LOAD | ((beats - 1) << 8) | (first << 16)
+    # unused: bits set in the command's unused fields (UNUSED_BITS); any other bit is an error.
+
+    def _unused(self, opcode, unused):
+        if unused & ~UNUSED_BITS[opcode]:
+            raise ValueError("bits %#x are fields of opcode %d" % (unused & ~UNUSED_BITS[opcode], opcode))
+        return unused
+
+    def load(self, first=0, beats=256, wait=False, unused=0):
+        word = pim_model.OP_LOAD | ((beats - 1) << 8) | (first << 16) | self._unused(pim_model.OP_LOAD, unused)
         return self.command(word, [self.random_beat() for _ in range(beats)], wait_for_beats=wait)
 
-    def run(self, rows, samples, clear=1, wait=False):
-        word = pim_model.OP_RUN | ((rows - 1) << 8) | ((samples - 1) << 16) | (clear << 24)
+    def run(self, rows, samples, clear=1, wait=False, unused=0):
+        word = pim_model.OP_RUN | ((rows - 1) << 8) | ((samples - 1) << 16) | (clear << 24) \
+            | self._unused(pim_model.OP_RUN, unused)
         return self.command(word, wait_for_beats=wait)
 
-    def act(self):
-        return self.command(pim_model.OP_ACT, [self.random_beat()])
+    def act(self, unused=0):
+        return self.command(pim_model.OP_ACT | self._unused(pim_model.OP_ACT, unused), [self.random_beat()])
 
-    def drain(self, wait=False):
-        return self.command(pim_model.OP_DRAIN, wait_for_beats=wait)
+    def drain(self, wait=False, unused=0):
+        return self.command(pim_model.OP_DRAIN | self._unused(pim_model.OP_DRAIN, unused), wait_for_beats=wait)
 
-    def tile(self, rows, samples, clear=1, drain=True):
-        self.run(rows, samples, clear)
+    def tile(self, rows, samples, clear=1, drain=True, unused=None):
+        """A tile; unused maps an opcode to the unused-field bits its commands carry."""
+        unused = unused or {}
+        self.run(rows, samples, clear, unused=unused.get(pim_model.OP_RUN, 0))
         for _ in range(samples):
-            self.act()
+            self.act(unused=unused.get(pim_model.OP_ACT, 0))
         if drain:
-            self.drain()
+            self.drain(unused=unused.get(pim_model.OP_DRAIN, 0))
 
     def undefined(self, opcode):
         return self.command(opcode | (self.rng.getrandbits(28) << 4))
@@ -466,6 +486,27 @@ def case_backpressure(case):
     case.check()
 
 
+def unused_fields(case):
+    """Legal commands with bits set in their unused fields, which the decode must ignore: every such bit
+    at once, each bit of RUN's [15:12] alone (the bits above its row count), then random patterns."""
+    every = dict(UNUSED_BITS)
+    case.load(beats=64, unused=every[pim_model.OP_LOAD])
+    case.sync()
+    case.tile(16, 3, unused=every)
+    case.sync()
+    case.check()
+    for bit, rows in zip((12, 13, 14, 15), (1, 7, 15, 16)):
+        case.tile(rows, 2, unused={pim_model.OP_RUN: 1 << bit})
+    case.sync()
+    case.check()
+    for _ in range(4):
+        junk = {opcode: case.rng.getrandbits(64) & mask for opcode, mask in UNUSED_BITS.items()}
+        case.load(first=case.rng.randrange(256), beats=case.rng.randrange(1, 33), unused=junk[pim_model.OP_LOAD])
+        case.tile(case.rng.randrange(1, 17), case.rng.randrange(1, 4), clear=case.rng.getrandbits(1), unused=junk)
+    case.sync()
+    case.check()
+
+
 def case_illegal(case):
     for opcode in (0x0, 0x5, 0xF):
         case.undefined(opcode)
@@ -526,6 +567,7 @@ def case_illegal(case):
     case.check()
     case.write(REG_STATUS, 0x3)
     case.check()
+    unused_fields(case)
 
 
 def case_credits(case):
