@@ -144,6 +144,59 @@ foreach leaf $leaves {
   lappend split "[$net getName] ([llength $far]) to $name fed from [$feed getName] at [join [lmap value $location {format %.1f [expr {$value / double($dbu)}]}] {, }] um"
 }
 puts "leaves across the keep-out: [llength $split][expr {[llength $split] ? " ([join $split {; }])" : ""}], $moved registers and clock gates moved to a copy of their leaf buffer on their own side"
+
+# SINKS ON BRANCH NETS
+# The builder can leave a register on a branch net, one that also drives the tree's buffers: on the
+# fb5f97f build u_sequencer.illegal_cmd hung on clknet_3_5_0_clk_regs, 93.7 um from that net's
+# buffer, which also drives the repeater to nine leaves on the north strip; at sign-off its clock pin
+# read 82.3 ps of slew at TT (60 allowed) and came 61.7 ps before the port registers' mean (55.6
+# allowed). Such a register or clock gate moves to the nearest leaf net of the same root, on its own
+# side of the keep-out, so that it has a leaf's level and a short clock wire.
+set branch_moves {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_[0-9]+_[0-9]+_[0-9]+_(.+)$} [$net getName] -> root]} continue
+  set sinks {}
+  set drives_tree 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(SDF|DFF|ICG)} $master]} {
+      lappend sinks $iterm
+    } elseif {[regexp {^BUF} $master]} {
+      # The builder's dummy loads (clkload*) are buffers whose output drives nothing.
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { set drives_tree 1 }
+    }
+  }
+  if {!$drives_tree || ![llength $sinks]} continue
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    lassign [centre [$inst getBBox]] x y
+    set sink_side [keepout_side [$inst getBBox]]
+    set best {}
+    set best_distance -1
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_side leaf_driver leaf_root
+      if {$leaf_root ne $root} continue
+      if {$sink_side ne "" && $leaf_side ne "" && $leaf_side ne $sink_side} continue
+      lassign [centre [[$leaf_driver getInst] getBBox]] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set best $leaf_net
+      }
+    }
+    if {$best eq ""} {
+      puts "FAIL clock tree: [$inst getName] hangs on the branch net [$net getName] and its root $root has no leaf net"
+      exit 1
+    }
+    $iterm disconnect
+    $iterm connect $best
+    lappend branch_moves [format "%s from %s to %s (%.1f um from its buffer)" [$inst getName] [$net getName] \
+      [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+}
+puts "sinks on branch nets: [llength $branch_moves][expr {[llength $branch_moves] ? " ([join $branch_moves {; }])" : ""}]"
 set_propagated_clock [all_clocks]
 
 # Register tree padding goes between the clk port net and the tree that the builder hung on it.
